@@ -1,0 +1,162 @@
+Appleby-INA design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the case that failed, its severity, the fix now in
+the plan or the interface specification, and the testbench run or flow run
+that covers it. Runs of the testbench are named by their ``+test`` argument.
+Rows R1 to R13 come from the first review of the plan, rows S1 to S5 from a
+second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight SRAMs in one row as facing pairs leave 256 data nets per 6 um pin
+       channel, about 127% of its tracks before addresses and enables
+     - serious
+     - Four bit-sliced columns per partition, each a logic strip of at least
+       14 um with two SRAMs stacked on its east side, pins facing the strip
+     - First global route of the placed partition with no overflow, with its
+       congestion report and picture in ``runs/``
+   * - R2
+     - The SRAM view's placeholder clock energy (1.345 pJ an edge, 8.4 mW an
+       SRAM) plus the specification's 2.5 mW puts about 0.7 W of SRAM power
+       into the IR check. At about 4 W/mm2 a coarse bump grid drops too much
+     - serious
+     - Power and IR use a run-time copy of the SRAM view without the
+       placeholder energy, plus 2.5 mW an instance. M8 and M9 mesh and bump
+       pitch sized for 4 W/mm2. The 3% drop is shared as 0.8% in the partition
+       and 2.2% in the top
+     - Sign-off power and ir at both levels (first full pass)
+   * - R3
+     - A gate clocked at its tap time with its enable launched by a spine
+       register up to 650 ps later cannot close over 330 um
+     - serious
+     - Each gate's enable is registered beside the gate, fed through one
+       register per channel hop, and changes only while the pipeline is
+       drained
+     - Gating checks of sign-off slack at SS and FF, enable paths in the flat
+       timing report (first full pass); ``enable`` run for the drain rule
+   * - R4
+     - Rows under 14 um beside a macro get no taps, so cells in a 6 um pin
+       channel break the 30 um tap rule
+     - minor
+     - Removed by R1: the logic strips are at least 14 um wide
+     - Tap rule of the early sign-off run on the placed partition in CI
+   * - R5
+     - A 114 um partition is not a whole number of rows, and a mirrored copy
+       puts its M5 pins off the unmirrored copy's tracks
+     - minor
+     - Partition sizes are multiples of 0.27 um and 0.432 um, and mirrored
+       copies are placed on track
+     - Floorplan check in CI (sizes, orientations, pins on track)
+   * - R6
+     - A pass three behind another on one slot latches its read at the edge of
+       the other's write, when the sum register already holds a younger pass,
+       so it folds a stale word
+     - serious
+     - A written-sum register, loaded with the sum as the SRAM latches it,
+       feeds the forward from three ahead. The SRAM model returns X on a
+       same-edge read of the written address
+     - ``forward`` (distances 1 to 4), pipeline model
+   * - R7
+     - The second half of a 1 KB packet matched both the duplicate rule and
+       the ahead rule. With PASS it leaves unfolded and the round waits
+       forever. An empty mask with a pass ahead looped forever
+     - serious
+     - The rules are ordered: mask, behind, ahead, duplicate, then RESULT or
+       ABSORB
+     - ``rules`` (one-slot packet back to back, empty mask with a pass
+       ahead), protocol model
+   * - R8
+     - With every partition clock stopped a disabled engine neither takes nor
+       returns a slice, and synchronizers behind the spine's gate never see a
+       new enable
+     - serious
+     - A disabled engine takes no slice and holds ``in_hdr_ready`` low, the
+       integrator steers traffic around it. Crossings and run control stay on
+       the ungated clock
+     - ``enable`` (disable and re-enable in mid-traffic), idle power (first
+       full pass)
+   * - R9
+     - A pipe reset with every gate closed never reaches the table, so a slot
+       keeps a stale bitmap and counter and a new job is passed forever
+     - serious
+     - The table and the crossing ends are on the ungated clock, and the gates
+       are held open during the pipe reset
+     - ``reset_pipe`` (pipe reset while disabled, then a new job, and a slot
+       READ while disabled)
+   * - R10
+     - With toggle handshakes a one-sided reset loads a reset value or
+       replays an old command
+     - serious
+     - Four-phase handshakes that rest at their reset state, data registers
+       without reset, synchronizers without reset (see S1)
+     - ``reset_fabric`` and ``reset_pipe`` (each reset alone in mid-traffic)
+   * - R11
+     - A transfer started in the first cycle after ``fabric_rst_n`` rises was
+       completed by reset values of HREADYOUT and HRESP and lost
+     - serious
+     - The address phase is captured by registers without reset, and the slave
+       inserts wait states until the register logic leaves reset
+     - ``reset_fabric`` (write and read back in the first cycle after the
+       reset)
+   * - R12
+     - Passes offered while the valid bits are still held after a pipe reset,
+       or while the engine drains, were sampled and dropped
+     - serious
+     - The registered ``in_hdr_ready`` output, low in reset, while leaving it,
+       while disabled and while draining
+     - ``reset_pipe`` and ``enable`` (passes offered while ready is low)
+   * - R13
+     - SRAMs turned by 90 degrees need 268.8 um in a 94 um partition
+     - minor
+     - Fallback dropped with R1
+     - R1
+   * - S1
+     - With toggle handshakes that adopt the synchronized level at reset, a
+       mask request pending at a pipe reset is never loaded, and a fabric reset
+       under a resting request of one creates a false request that loads a
+       reset value
+     - serious
+     - Four-phase handshakes, data registers without reset, and a resend of
+       the whole configuration after every pipe reset (plan, section
+       Crossings)
+     - ``reset_pipe`` and ``reset_fabric`` (configuration write in flight at
+       each reset)
+   * - S2
+     - Both halves of a 1 KB packet sent to one slot loop the second half back
+       for all but the last worker, so 32 packets take about 95 passes and a
+       packet about three
+     - serious
+     - The interface specification sends the halves to an even and the next
+       odd slot with the same pass number, so both fold at once
+     - ``workload`` (no loopback of aligned workers, two passes a packet)
+   * - S3
+     - Clock gates and ``ctl_`` repeaters stand in 6 um channel rows, which the
+       stock tap insertion leaves without taps
+     - serious
+     - The top's floorplan places taps in every channel row by script before
+       any gate or repeater
+     - Tap rule of the early sign-off run on the placed top in CI
+   * - S4
+     - Two jobs that use one slot number fold into one sum and bitmap, and the
+       slot never completes
+     - minor
+     - Slot numbers are global and a slot belongs to one job at a time. It is
+       cleared before it is given to another job
+     - ``rules`` (two jobs on one slot, then CLEAR)
+   * - S5
+     - Enable registers clocked ahead of the partition's gate and tree sit
+       about 160 ps before the partition's flops, beyond the 120 ps skew limit
+     - serious
+     - The enable registers take a delayed leaf that matches the partition's
+       flops, and reach their gate in the rest of the cycle
+     - Flat skew script and gating checks (first full pass); not built yet
