@@ -1,0 +1,13 @@
+# Tool commands
+
+# Synthesis: gatesyn, run on the project's own script
+GATESYN ?= gatesyn
+SYNTH = $(GATESYN) tools/synth.tcl
+
+# Floorplan, placement and views: laypnr, which takes OpenROAD's Tcl
+LAYPNR ?= laypnr
+PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+
+# Pictures: OpenROAD itself, since laypnr draws none
+OPENROAD ?= openroad
+DRAW = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
