@@ -1,7 +1,9 @@
 // Lane partition
 
+`include "ina_sizing.vh"
+
 module ina_lane #(
-    parameter FOLD_LANES = 16
+    parameter FOLD_LANES = `INA_FOLD_LANES
 ) (
     input  wire                     pipe_clk,
     input  wire [FOLD_LANES*32-1:0] in_slice,
