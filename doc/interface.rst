@@ -412,8 +412,12 @@ Only word transfers are served. Every transfer is answered as below.
      - Response
    * - IDLE or BUSY
      - OKAY, no wait state
-   * - Write to a mapped register
+   * - Write to a mapped register other than ``SLOT_CMD``
      - OKAY, no wait state. The register changes at the end of the data phase
+   * - Write to ``SLOT_CMD``
+     - OKAY after one wait state. The response depends on the operation in
+       the write data, which arrives too late in the data phase to decide it
+       in the same cycle
    * - Write to a read-only register
      - OKAY, no wait state, nothing changes
    * - Read of a mapped register

@@ -1,7 +1,7 @@
 # Lane partition: synthesis to placement and views
 
 LANE := $(BUILD)/ina_lane
-LANE_RTL := rtl/ina_lane.v rtl/ina_fold_pair.v rtl/ina_sat_add.v rtl/ina_sram_128x64.v
+LANE_RTL := rtl/ina_sizing.vh rtl/ina_lane.v rtl/ina_fold_pair.v rtl/ina_sat_add.v rtl/ina_sram_128x64.v
 LANE_SDC := constraints/ina_lane.func.sdc
 
 # Kit views, slow corner for synthesis and placement
@@ -24,7 +24,7 @@ CELL_LEFS ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=
 
 # Settings by stage
 LANE_SYNTH_ENV = \
-	SYNTH_SOURCES='$(LANE_RTL)' \
+	SYNTH_SOURCES='$(filter %.v,$(LANE_RTL))' \
 	SYNTH_PARAMETERS='FOLD_LANES=$(FOLD_LANES)' \
 	LIB_FILES='$(SS_LIB_FILES)' \
 	TECH_LEF='$(TECH_LEF)' \

@@ -1,0 +1,99 @@
+{
+  "top": "ina_engine",
+  "files": [
+    "rtl/ina_sync.v",
+    "rtl/ina_reset_sync.v",
+    "rtl/ina_clock_gate.v",
+    "rtl/ina_cfg_send.v",
+    "rtl/ina_cmd_send.v",
+    "rtl/ina_stat_receive.v",
+    "rtl/ina_regs.v",
+    "rtl/ina_cfg_receive.v",
+    "rtl/ina_cmd_receive.v",
+    "rtl/ina_stat_send.v",
+    "rtl/ina_occupancy.v",
+    "rtl/ina_run_control.v",
+    "rtl/ina_gate_branch.v",
+    "rtl/ina_spine.v",
+    "rtl/ina_sat_add.v",
+    "rtl/ina_sram_128x64.v",
+    "rtl/ina_fold_pair.v",
+    "rtl/ina_lane.v",
+    "rtl/ina_engine.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "pipe_clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "pipe_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ina_engine_tb",
+    "files": [
+      "model/ina_ref.sv",
+      "tb/ina_scoreboard.sv",
+      "tb/ina_stimulus.sv",
+      "tb/ina_engine_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=rules",
+      "+test=saturate",
+      "+test=regs",
+      "+test=meet",
+      "+test=reset_pipe",
+      "+test=reset_fabric",
+      "+test=enable",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ina_ref.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ina_engine.mk",
+    "sdc": [
+      "constraints/ina_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": 6400
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
