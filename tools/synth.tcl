@@ -56,7 +56,15 @@ link_design $top
 # Constraints, whose port budgets read procedures from the sign-off installation
 read_sdc -read_dir /opt/signoff [setting SDC_FILE]
 
-synthesize
+# Build, by default at medium effort and a balanced goal
+set build_options {}
+if {[setting SYNTH_EFFORT] ne ""} {
+    lappend build_options -effort [setting SYNTH_EFFORT]
+}
+if {[setting SYNTH_GOAL] ne ""} {
+    lappend build_options -goal [setting SYNTH_GOAL]
+}
+synthesize {*}$build_options
 
 # Reports
 report_results > $reports/synth_results.txt
