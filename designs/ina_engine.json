@@ -79,7 +79,8 @@
   "spec": "doc/interface.rst",
   "model": "model/ina_ref.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ina_lane"
   ],
   "platform": "asap7",
   "flow": {

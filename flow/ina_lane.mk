@@ -20,6 +20,12 @@ FF_LIB_FILES ?= $(foreach vt,$(VT_TAGS),\
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) $(SRAM_LIB)
+TT_LIB_FILES ?= $(foreach vt,$(VT_TAGS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) $(SRAM_LIB)
 CELL_LEFS ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
 
 # Settings by stage
@@ -128,3 +134,4 @@ $(LANE)/5_place.odb: $(BUILD)/stamps/ina_lane_place.sha
 $(LANE)/views/ina_lane.lef: $(BUILD)/stamps/ina_lane_views.sha
 	$(call lane_stage,6_views_ss,flow/common/views.tcl,CORNER=ss ABSTRACT_LEF=$(LANE)/views/ina_lane.lef)
 	$(call lane_stage,6_views_ff,flow/common/views.tcl,CORNER=ff LIB_FILES='$(FF_LIB_FILES)')
+	$(call lane_stage,6_views_tt,flow/common/views.tcl,CORNER=tt LIB_FILES='$(TT_LIB_FILES)')

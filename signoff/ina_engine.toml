@@ -1,0 +1,30 @@
+include = "signoff/ina_engine.limits.toml"
+design = "designs/ina_engine.json"
+patience = 3
+
+[files]
+synth = "build/ina_engine/1_synth.v"
+def = "build/ina_engine/5_place.def"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "ina_lane"
+lef = "build/ina_lane/views/ina_lane.lef"
+lib = { slow = "build/ina_lane/views/ina_lane_ss.lib", typical = "build/ina_lane/views/ina_lane_tt.lib", fast = "build/ina_lane/views/ina_lane_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ina_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ina_engine.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout"
