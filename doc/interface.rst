@@ -328,7 +328,8 @@ bits read as zero and are ignored on writes.
      - Contributor mask of job ``j`` (0 to 15). Bit ``w`` set means worker
        ``w`` contributes
 
-Every register resets to zero on a fabric reset.
+Every register resets to zero on a fabric reset, except that CMD_BUSY stays
+set until a command that the pipe domain had already taken has finished.
 
 ``STATUS`` bits:
 
@@ -348,7 +349,7 @@ Every register resets to zero on a fabric reset.
      - A slot command is in progress
 
 RUNNING and STOPPED are copies that the pipe domain refreshes about every
-twenty ``fabric_clk`` cycles. Both are low while the engine opens its gates or
+seven ``fabric_clk`` cycles. Both are low while the engine opens its gates or
 drains.
 
 Slot commands
@@ -387,7 +388,7 @@ Counters
 
 The four counters count the passes given each disposition, modulo 2^32. They
 count in the pipe domain, which sends a copy to the registers about every
-twenty ``fabric_clk`` cycles. A pipe reset clears them.
+seven ``fabric_clk`` cycles. A pipe reset clears them.
 
 Enabling and disabling
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -422,8 +423,12 @@ Only word transfers are served. Every transfer is answered as below.
      - OKAY, no wait state, nothing changes
    * - Read of a mapped register
      - OKAY after one wait state
-   * - Unmapped address, ``ahb_hsize`` other than word, address not word
-       aligned, reserved SLOT_CMD operation, or SLOT_CMD while CMD_BUSY
+   * - Unmapped address, ``ahb_hsize`` other than word, or address not word
+       aligned
+     - ERROR, in two cycles
+   * - ``SLOT_CMD`` write with the reserved operation
+     - One wait state, then ERROR in two cycles
+   * - ``SLOT_CMD`` write while CMD_BUSY is set
      - ERROR, in two cycles
    * - Any transfer whose address phase is sampled while the register logic
        is in reset
@@ -439,7 +444,8 @@ Crossings
 keeps its own copy of each, loaded only when a transfer arrives from the
 register side. The pipe domain reads its copy. A write to one of them marks it
 as pending, and the register side sends the pending values one at a time over
-a request and acknowledge handshake. A value written again while it is pending
+a request and acknowledge handshake, the job masks before ``CTRL``, so that
+after a pipe reset the engine is enabled only once its masks are back. A value written again while it is pending
 is sent once, with its newest contents.
 
 Slot commands and their results use a second handshake, and the counters and
