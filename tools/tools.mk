@@ -11,3 +11,6 @@ PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 # Pictures: OpenROAD itself, since laypnr draws none
 OPENROAD ?= openroad
 DRAW = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+# Equivalence checks: eqcheck, on a reference written by gatesyn
+include tools/equiv.mk
