@@ -61,6 +61,7 @@ $(eval $(call content_stamp,ina_engine_pdn,$(ENGINE)/3_floorplan.odb flow/ina_en
 $(eval $(call content_stamp,ina_engine_place,$(ENGINE)/4_pdn.odb flow/ina_engine/place.tcl flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 
 # Each stamp reads the checkpoint before it, so that checkpoint is made first
+$(BUILD)/stamps/ina_engine_synth.sha: $(ENGINE_LANE_LEF)
 $(BUILD)/stamps/ina_engine_scan.sha: $(ENGINE)/1_synth.v
 $(BUILD)/stamps/ina_engine_floorplan.sha: $(ENGINE)/2_scan.odb
 $(BUILD)/stamps/ina_engine_pdn.sha: $(ENGINE)/3_floorplan.odb

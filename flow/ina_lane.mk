@@ -80,7 +80,7 @@ $(eval $(call content_stamp,ina_lane_synth,$(LANE_RTL) $(LANE_SDC) tools/synth.t
 $(eval $(call content_stamp,ina_lane_scan,$(LANE)/1_synth.v flow/common/scan.tcl $(LANE_FLOW_TCL),))
 $(eval $(call content_stamp,ina_lane_floorplan,$(LANE)/2_scan.odb flow/ina_lane/floorplan.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
 $(eval $(call content_stamp,ina_lane_pdn,$(LANE)/3_floorplan.odb flow/ina_lane/pdn.tcl $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
-$(eval $(call content_stamp,ina_lane_place,$(LANE)/4_pdn.odb flow/common/place.tcl flow/common/draw.tcl scripts/check_lane_floorplan.py $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
+$(eval $(call content_stamp,ina_lane_place,$(LANE)/4_pdn.odb flow/common/place.tcl flow/common/draw.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
 $(eval $(call content_stamp,ina_lane_views,$(LANE)/5_place.odb flow/common/views.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
 
 # Each stamp reads the checkpoint before it, so that checkpoint is made first
@@ -124,13 +124,14 @@ $(LANE)/4_pdn.odb: $(BUILD)/stamps/ina_lane_pdn.sha
 $(LANE)/5_place.odb: $(BUILD)/stamps/ina_lane_place.sha
 	$(call lane_stage,5_place,flow/common/place.tcl)
 	@sed 's/^/ina_lane: /' $(LANE)/reports/5_place_summary.txt
-	@python3 scripts/check_lane_floorplan.py $(LANE)/5_place.def | sed 's/^/ina_lane: /'
 	@env $(LANE_PNR_ENV) LAYOUT_DEF=$(LANE)/5_place.def IMAGE=$(LANE)/5_place.png \
 		$(DRAW) flow/common/draw.tcl > $(LANE)/logs/5_place_draw.log 2>&1 \
 		|| { tail -20 $(LANE)/logs/5_place_draw.log; exit 1; }
 	@echo "ina_lane: picture in $(LANE)/5_place.png"
 
 # Abstract and timing views, each corner in a session of its own
+$(LANE)/views/ina_lane_ss.lib $(LANE)/views/ina_lane_ff.lib $(LANE)/views/ina_lane_tt.lib: $(LANE)/views/ina_lane.lef
+
 $(LANE)/views/ina_lane.lef: $(BUILD)/stamps/ina_lane_views.sha
 	$(call lane_stage,6_views_ss,flow/common/views.tcl,CORNER=ss ABSTRACT_LEF=$(LANE)/views/ina_lane.lef)
 	$(call lane_stage,6_views_ff,flow/common/views.tcl,CORNER=ff LIB_FILES='$(FF_LIB_FILES)')

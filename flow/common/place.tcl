@@ -80,6 +80,9 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 write_db $::env(RESULTS_DIR)/5_place.odb
 write_def $::env(RESULTS_DIR)/5_place.def
 
+# Write the placed netlist for the equivalence check
+write_verilog $::env(RESULTS_DIR)/5_place.v
+
 # Route globally to see the congestion
 tee -variable routed {
     global_route -allow_congestion -verbose

@@ -118,6 +118,9 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 write_db $::env(RESULTS_DIR)/5_place.odb
 write_def $::env(RESULTS_DIR)/5_place.def
 
+# Write the placed netlist for the equivalence check
+write_verilog $::env(RESULTS_DIR)/5_place.v
+
 # Congestion, from a global route of the placed design
 # The router writes its report only where it finds overflow, so drop the one of an earlier run.
 file delete $reports/5_place_congestion.rpt
