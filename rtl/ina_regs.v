@@ -72,7 +72,8 @@ module ina_regs (
     reg  [16:0]   command_data;
 
     reg           enable;
-    reg  [511:0]  masks;
+    wire [511:0]  masks;
+    wire [31:0]   selected_mask;
     reg  [16:0]   slot_command;
 
     reg  [31:0]   read_value;
@@ -169,13 +170,10 @@ module ina_regs (
     always @(posedge fabric_clk) begin
         if (!rst_n) begin
             enable <= 1'b0;
-            masks <= 512'd0;
             slot_command <= 17'd0;
         end else begin
             if (plain_write & select_ctrl)
                 enable <= ahb_hwdata[0];
-            if (plain_write & select_job_mask)
-                masks[{word[3:0], 5'd0} +: 32] <= ahb_hwdata;
             if (command_start)
                 slot_command <= command_data;
         end
@@ -203,7 +201,7 @@ module ina_regs (
             WORD_CNT_RESULT:
                 read_value = cnt_result;
             default:
-                read_value = masks[{word[3:0], 5'd0} +: 32];
+                read_value = selected_mask;
         endcase
     end
 
@@ -212,6 +210,25 @@ module ina_regs (
 
     assign written_items[0] = plain_write & select_ctrl;
     assign written_items[16:1] = {16{plain_write & select_job_mask}} & (16'd1 << word[3:0]);
+
+    // Job masks, one register each
+    genvar job;
+    generate
+        for (job = 0; job < 16; job = job + 1) begin : g_mask
+            reg [31:0] mask_q;
+
+            always @(posedge fabric_clk) begin
+                if (!rst_n)
+                    mask_q <= 32'd0;
+                else if (written_items[job + 1])
+                    mask_q <= ahb_hwdata;
+            end
+
+            assign masks[32*job +: 32] = mask_q;
+        end
+    endgenerate
+
+    assign selected_mask = masks[32*word[3:0] +: 32];
 
     ina_cfg_send u_cfg_send (
         .clk      (fabric_clk),
