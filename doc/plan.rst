@@ -315,6 +315,178 @@ receives a snapshot with that flag. A second pipe reset during that resend sets
 the flag again. Items are sent again whenever they are pending, so the pipe
 domain always ends with the register values.
 
+Sizing
+------
+
+``FOLD_LANES`` sets the size. The first synthesis at the planned 16 fold lanes
+(run lane-place-2) gave 15,958 cells a partition, 5,048 of them flip-flops,
+with 2,399 um2 of standard cells and 2,201 um2 of SRAM by their Liberty area.
+That is under half the estimate of 34,000, and 16 is the top of the accepted
+range, so ``FOLD_LANES`` stays at 16: the parameter can only shrink the design,
+and nothing is added to reach a size. The partition is sized from these
+figures below. The top's synthesis gives 29,952 cells (7,305 flip-flops), close
+to its estimate of 27,000. The engine is about 160,000 cells as placed, not
+300,000.
+
+The table has 128 x 41 flops rather than 128 x 40, because each entry keeps an
+empty flag that spares the S1 path a 32-bit compare. The slot register is
+copied four times to split the table's read decode, and each partition gets
+its own copies of the header registers that drive its ``ctl_`` pins.
+
+Floorplan
+---------
+
+The partition is four bit-sliced columns, each carrying 128 slice bits (fold
+lanes ``4c`` to ``4c+3``) from the south edge to the north edge. Each column is
+a logic strip with its two SRAMs stacked on its east side, unmirrored, so the
+SRAMs' west-edge pins face the strip that uses them. The lower SRAM serves the
+column's first fold pair and the upper one the second. The SRAMs sit in the
+middle of the height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Size
+     - Derivation
+   * - Partition width 94.176 um
+     - 4 x (14 um strip + 2 x 0.54 um keep-out + 8.36 um SRAM) = 93.76 um,
+       rounded up to 218 x 0.432 um. Rows under 14 um beside a macro get no
+       taps, hence the strip
+   * - Partition height 85.320 um
+     - (2,767 um2 of cells after the scan swap + 2,247 um2 of SRAM) / 0.63 /
+       94.176 um = 84.5 um of core, rounded to 314 rows, plus one edge row at
+       the south and north edges
+   * - Channels 6.264 um
+     - Room for a tap and the pair's clock gates, enable registers and
+       repeaters, under the limit of 12 um
+   * - Spine 73.44 um in an 86.18 um gap
+     - The top's cells at 55% utilization. At 50 um the spine filled to 75%,
+       spilled into the strips and missed timing by about 250 ps
+   * - Strips 10.8 um
+     - Port buffers and pin escape on the south and north edges
+   * - Die 877.392 x 106.920 um
+     - Eight partitions, the spine gap and the strips
+
+The outline is 8.2 to 1 rather than about 6 to 1, because the partitions came
+out 85 um tall instead of the first cut's 114 um. Making them taller would
+break the starting utilization of 63%, and the column width cannot shrink
+below the taps' 14 um strips, so the outline is left to the integrator as a
+known difference.
+
+Sizes are multiples of 0.27 um (a row) and 0.432 um, which the site (0.054 um)
+and the M5 pitch (0.048 um) both divide. The mirrored partitions stand half a
+0.432 um step off the unmirrored ones, so that their mirrored M5 pins land on
+the top's tracks. Slice pins are on M5. Each bit's input and output share one
+M5 track inside the bit's column, clear of the M5 supply straps, and the die
+pins of the slice stand directly below and above them. The partition's clock,
+``ctl_`` and scan pins are on M4 around the middle of its west edge.
+
+The pair channels (``u_lane0`` with ``u_lane1``, ``u_lane2`` with ``u_lane3``,
+and so on) hold the two clock gates of the pair with their enable registers,
+placed by script at the middle of the channel where the H-tree branch ends.
+Every channel row gets a tap by script. The registers that drive the
+partitions' ``ctl_`` pins are placed by script at the spine's west and east
+edges, because the placer otherwise pulled them out towards the partitions and
+left the header inputs 170 ps short.
+
+Boundary budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers. The
+partition's budgets are written once, for the worst of the eight placements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Path
+     - Budget
+     - Derivation
+   * - ``in_slice`` into the partition
+     - input delay 290 ps
+     - The top's 230 ps input delay plus 60 ps for its port buffer and the
+       10.8 um strip
+   * - ``out_slice`` out of the partition
+     - output delay 285 ps
+     - The top's 225 ps output delay plus the same 60 ps
+   * - ``ctl_`` into the partition
+     - input delay 380 ps
+     - Clock-to-output of the spine register plus about 250 ps of wire and
+       repeaters to the farthest partition, about 430 um away. This leaves
+       240 ps after uncertainty inside the partition, where repair buffers
+       each bit out to the eight fold pairs
+   * - ``scan_`` in functional mode
+     - 320 ps each way
+     - One register-to-register hop through the top, split evenly
+   * - ``scan_`` in shift mode
+     - 4 ns each way
+     - The specification's scan budget
+
+At the top the limits are the specification's: 230 ps on slices and 260 ps on
+the header in, 225 ps on slices and ``in_hdr_ready`` and 300 ps on the
+disposition out, 1.0 ns on AHB-Lite and 4 ns on scan. Crossings between the
+two clocks are bounded by ``set_max_delay -ignore_clock_latency`` (640 ps into
+the pipe domain, 2.0 ns into the register domain) with hold cut, since every
+crossing is a handshake whose data is held while its request synchronizes.
+
+Scan
+----
+
+Every flip-flop but the four reset synchronizer flops is a scan flop. Synthesis
+bars the flops that have no scan twin with the same output, and the layout
+flow swaps each remaining flop for its scan twin after the floorplan (5,048 in
+a partition, 7,301 in the top), with the scan input tied to D until the chains
+are stitched. The chains are planned as below and are stitched by location
+after the first global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Chains
+     - Route
+   * - ``scan_in[7:0]``
+     - Through ``u_lane0`` to ``u_lane3``, eight chains a partition, each
+       ending in a lock-up latch inside the partition
+   * - ``scan_in[15:8]``
+     - Through ``u_lane4`` to ``u_lane7`` in the same way
+   * - ``scan_in[19:16]``
+     - The spine's pipe-domain flops
+   * - ``scan_in[20]``
+     - The spine's register-domain flops
+
+Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` high. ``scan_en`` is
+also the test enable of every clock gate.
+
+Clock tree
+----------
+
+The clock pin is at the spine's south end. A trunk runs north on M7 to the
+spine's centre, an H-tree on M6 runs east and west to the middle of each side
+(the channel between ``u_lane1`` and ``u_lane2``, and between ``u_lane5`` and
+``u_lane6``), and then to the four pair channels, where each partition's gate
+drives its clock pin. Every wire from the root to a partition tap has the same
+length. The spine's tap leaves the root through a branch delayed to match, and
+the spine's own tree is balanced to a partition's pin-to-flop insertion so that
+flops on both sides of a boundary are clocked together. The targets are a tap
+spread of 15 ps, a skew of 120 ps over every register of the flat design and an
+insertion of 650 ps. The enable registers beside the gates take a delayed leaf,
+as the section Clocks and gating says. The tree is built by script at every run
+of the top, and each run records its spread, skew, insertion and flat hold.
+
+Power
+-----
+
+The partition's grid has M1 and M2 rails along the rows and M5 straps, 0.12 um
+wide at a 2.16 um pitch, that run to both edges and are its supply pins. The
+straps that pass over an SRAM reach its M4 supply pins by vias. The top has M5
+straps in columns clear of the slice pins, sparse M6 and M7 straps that cross
+the partitions' M5 pins, and the main mesh on M8 (1.6 um at 21.6 um) and M9
+(1.6 um at 43.2 um). With the SRAMs at 2.5 mW the engine draws roughly 0.4 W
+on 0.094 mm2, about 4 W/mm2. The 3% static drop is shared as 0.8% in the
+partition and 2.2% in the top.
+
 Verification
 ------------
 

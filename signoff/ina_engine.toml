@@ -23,6 +23,14 @@ sdc = ["constraints/ina_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/ina_engine.shift.sdc"]
 
+# In functional mode the scan ports carry no data, but the constraints still give
+# them the budgets of the pipe interface (the plan, section Boundary budgets)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.230]
+output_ns = [0.0, 0.225]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

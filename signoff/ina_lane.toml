@@ -21,17 +21,14 @@ sdc = ["constraints/ina_lane.shift.sdc"]
 # (the plan, section Boundary budgets)
 [[timing.port]]
 name = "in_slice*"
-modes = ["func"]
 input_ns = [0.0, 0.290]
 
 [[timing.port]]
 name = "out_slice*"
-modes = ["func"]
 output_ns = [0.0, 0.285]
 
 [[timing.port]]
 name = "ctl_*"
-modes = ["func"]
 input_ns = [0.0, 0.380]
 
 [[timing.port]]

@@ -1,0 +1,7 @@
+run,date,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,router DRC,cell area (um2),notes
+lane-place-1,2026-12-21,ina_lane,placement,-108,,,0,,,"no setup repair at placement: ctl_ inputs miss their 380 ps budget"
+lane-place-2,2026-12-21,ina_lane,placement,24.8,0.0,-8.7,0,,2861.6,"setup repair at placement; hold on ideal clocks; 94.176 x 85.320 um at 62.8% start"
+engine-place-1,2026-12-21,ina_engine,placement,-250,,,,,,"spine 50 um wide, about 75% full, spilled into the strips"
+engine-place-2,2026-12-21,ina_engine,placement,-197.5,-18123.3,18.5,0,,6193.9,"spine sized at 55%, default synthesis: table bypass short"
+engine-place-3,2026-12-21,ina_engine,placement,11.9,0.0,21.8,0,,6219.8,"high-effort synthesis for speed"
+engine-place-4,2026-12-21,ina_engine,placement,-9.7,-14.3,19.8,0,,6154.6,"job masks in one register each; 29,952 cells synthesized"
