@@ -1,0 +1,27 @@
+# Targets that the sign-off command does not measure
+
+XCHECK_DIR = $(BUILD)/xcheck
+
+# Later stages give the routed DEF here
+LANE_TARGETS_DEF ?= $(LANE)/5_place.def
+ENGINE_TARGETS_DEF ?= $(ENGINE)/5_place.def
+
+# Check both levels, so that a failure of the first still shows the second.
+# The engine is also counted flat, with every partition expanded.
+.PHONY: check-targets
+check-targets:
+	@status=0; \
+	echo "ina_lane: cell targets in $(LANE_TARGETS_DEF)"; \
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_targets.py $(LANE_TARGETS_DEF) \
+		| sed 's/^/ina_lane: /' || status=1; \
+	echo "ina_engine: cell targets in $(ENGINE_TARGETS_DEF)"; \
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_targets.py $(ENGINE_TARGETS_DEF) --partition ina_lane=$(LANE_TARGETS_DEF) \
+		| sed 's/^/ina_engine: /' || status=1; \
+	exit $$status
+
+# Four-state simulation of the RTL through reset
+.PHONY: check-x
+check-x:
+	@mkdir -p $(XCHECK_DIR)
+	@test -n '$(XCHECK_SIM)' || { echo "check-x: no simulator command, tools/sim.mk is not included"; exit 1; }
+	@python3 scripts/check_x.py --log $(XCHECK_DIR)/xcheck.log --file-list $(XCHECK_FILES) -- $(XCHECK_SIM)
