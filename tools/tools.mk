@@ -14,3 +14,6 @@ DRAW = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS
 
 # Equivalence checks: eqcheck, on a reference written by gatesyn
 include tools/equiv.mk
+
+# Simulation: the four-state check of the RTL
+include tools/sim.mk

@@ -1,0 +1,13 @@
+# Simulator: Poppy, in four states
+
+POPPY ?= poppy
+SIM_SEED ?= 1
+
+# Read the kit's sequential cell models as a library, so that only the clock
+# gate that the RTL instantiates is built
+SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Unknown-value check of the RTL after reset
+XCHECK_FILES = tools/xcheck.f
+XCHECK_SIM = $(POPPY) sim -f $(XCHECK_FILES) -v $(SIM_CELL_MODELS) --top ina_xcheck_tb \
+	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
