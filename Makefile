@@ -12,11 +12,22 @@ include tools/tools.mk
 include flow/common.mk
 include flow/ina_lane.mk
 include flow/ina_engine.mk
+include flow/checks.mk
+include flow/targets.mk
 include model/model.mk
 
-.PHONY: all test model clean
+.PHONY: all place test clean
 
 all: place
+
+place: lane-place lane-views top-place
+
+# Checks that CI runs: sign-off of function and constraints, the flow at full
+# size, equivalence and the floorplan targets
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+test:
+	SIGNOFF_FUNCTION=$(SIGNOFF_FUNCTION) THREADS=$(THREADS) bash scripts/run_checks.sh
 
 clean:
 	rm -rf $(BUILD)/*

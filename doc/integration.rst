@@ -1,0 +1,74 @@
+Appleby-INA integration notes
+=============================
+
+These notes are for the pipe integrator who places ``ina_engine`` between its
+neighbouring stages. The ports and their behaviour are given in the interface
+specification (:doc:`interface`), and the floorplan and budgets in the plan
+(:doc:`plan`).
+
+Outline and pins
+----------------
+
+The block is 877.392 x 106.920 um (run engine-place-4). Slice inputs
+``in_slice`` enter on the south edge and ``out_slice`` leaves on the north
+edge, on M5, each bit directly below or above the partition pin that it feeds,
+so each partition takes its 512 bits straight across. The header, ready, AHB,
+reset, scan and clock pins sit on the spine's south edge, and the disposition
+pins on the spine's north edge. The block routes signals on M2 to M7 and
+carries its supply on M8 and M9.
+
+The outline is about 8.2 to 1, not the 6 to 1 that the neighbouring stages
+planned for, because the partitions came out 85 um tall at their 63% starting
+utilization. Tell the neighbouring stages' owners before they fix their own
+pin positions.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Connect to
+   * - ``pipe_clk``
+     - The pipe clock, 1.5625 GHz. The block's tree starts at this pin
+   * - ``fabric_clk``
+     - The AHB-Lite clock, 500 MHz, asynchronous to ``pipe_clk``
+   * - ``pipe_rst_n``, ``fabric_rst_n``
+     - Active-low resets. Each may be asserted at any time and released
+       asynchronously: the block synchronizes the release itself
+
+Drive ``ahb_hready`` from the interconnect, which holds it high during
+reset, as AHB-Lite requires. The address phase is captured in registers
+without reset, so ``ahb_hready`` must never be looped straight back from
+``ahb_hreadyout`` while the bus is in reset.
+
+Traffic while disabled
+----------------------
+
+While ``CTRL.ENABLE`` is clear, or while the engine drains after it was
+cleared, ``in_hdr_ready`` is low and the engine takes no pass. Steer the pipe's
+traffic around the engine in that state. Aggregation holds a pipe for only part
+of the day, and the disabled state is the low-power state: every partition
+clock is stopped.
+
+Test
+----
+
+Tie ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode both
+are high, and the 21 chains of ``scan_in`` and ``scan_out`` shift at 100 MHz.
+Chains 0 to 7 pass through ``u_lane0`` to ``u_lane3`` and chains 8 to 15
+through ``u_lane4`` to ``u_lane7``, so their lengths are about four
+partitions' worth. Chains 16 to 19 hold the spine's pipe-domain flops and
+chain 20 its register-domain flops.
+
+Views
+-----
+
+``make place`` writes the partition's abstract (``build/ina_lane/views/ina_lane.lef``)
+and its timing views at SS, TT and FF (``ina_lane_ss.lib``, ``ina_lane_tt.lib``,
+``ina_lane_ff.lib``), each written in a session of its own from constraints
+without a driving cell. They come from the placed partition without a clock
+tree, so they are estimates until the partition is routed. The top level's
+GDS, abstract and timing model for the pipe are not built yet.

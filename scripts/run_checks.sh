@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Continuous-integration checks, each a step with its own log
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/checks
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log, and count it
+step() {
+    local name=$1
+    shift
+    local log="$out/$name.log"
+    local start
+    start=$(date +%s)
+    echo "check $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "check $name: passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "check $name: FAILED in $(( $(date +%s) - start )) s, last lines of $log:"
+        tail -25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Run the sign-off command, whose exit status is 0 for PASS, OPEN and PARTIAL
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" signoff "$@"
+}
+
+for level in ina_lane ina_engine; do
+    signoff_step "$level-function" run "signoff/$level.toml" --only "$SIGNOFF_FUNCTION" --out "$out/$level-function"
+done
+
+step lane-flow make lane-place lane-views THREADS="$THREADS"
+step top-flow make top-place THREADS="$THREADS"
+step lane-equiv make lane-equiv THREADS="$THREADS"
+step top-equiv make top-equiv THREADS="$THREADS"
+signoff_step ina_lane-early run signoff/ina_lane.toml --early build/ina_lane/5_place.def --out "$out/ina_lane-early"
+signoff_step ina_engine-early run signoff/ina_engine.toml --early build/ina_engine/5_place.def --out "$out/ina_engine-early"
+step floorplan make check-floorplan
+step targets make check-targets
+step xcheck make check-x
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
