@@ -269,7 +269,16 @@ the second half would be looped back until every worker's first half had
 completed the round, and a packet would take about three passes.
 
 A job's mask must change only while none of its slots holds a partial round.
-At a new job, clear its slots first.
+At a new job, clear its slots first, and only once every pass of the previous
+job has left the engine, including passes that are still being looped back. A
+stale pass that arrives after the clear is taken as a pass of the new job.
+
+Pass numbers are compared modulo 256, so the rules hold only within a window.
+A worker must never be more than 127 rounds ahead of its slot's counter: a pass
+128 rounds ahead counts as behind and gets PASS, and its round then never
+completes. A pass must also reach the engine within 128 rounds of the round it
+belongs to: a pass that arrives later counts as ahead, is looped back, and
+would be folded into a later round.
 
 Registers
 ---------
