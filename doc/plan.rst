@@ -487,6 +487,68 @@ the partitions' M5 pins, and the main mesh on M8 (1.6 um at 21.6 um) and M9
 on 0.094 mm2, about 4 W/mm2. The 3% static drop is shared as 0.8% in the
 partition and 2.2% in the top.
 
+Model checking
+--------------
+
+Two Murphi models under ``model/`` check the protocol before its RTL was
+relied on. ``make model`` compiles and runs them with Rumur (outside CI), and
+fails on an error or on a run past five minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Model
+     - Scope and sizes
+     - States
+     - Time
+   * - ``slot_protocol.m``
+     - The messages of the slot protocol with the engine as one atomic step.
+       Two workers, masks of one or two, two jobs of three packets, pass
+       numbers modulo 8 (1 to 3 ahead loops back, 4 to 7 is behind). Both
+       packet layouts: two slots with one pass number, and one slot with
+       consecutive pass numbers. The network reorders passes, duplicates one
+       pass a job and carries one stray pass a job from outside the mask.
+       A slot CLEAR starts a new job
+     - 583,450
+     - about 1 min
+   * - ``pipeline.m``
+     - The table and accumulator pipeline, one edge a step: the S1 bypasses of
+       the S2 update and of a command, the forward selects of the passes one to
+       three ahead, the zero flag, the merge and fold, the sum and written-sum
+       registers, the SRAM read at E3 and write at E6 with X on a same-edge
+       read, and CLEAR and CLEAR_ALL winning at E3. Two slots, two workers,
+       pass numbers modulo 4, slices saturating at 7
+     - 3,625,980
+     - about 3.5 min
+
+The protocol model checks that every disposition is one the slot expects, that
+each RESULT holds every member exactly once, that rounds complete in order and
+that every job can still complete from every state. Rumur's own deadlock check
+is off, because a looped-back pass leaves the state unchanged, and progress is
+a liveness property instead. The pipeline model checks every disposition, the
+value and the round of every fold operand, every RESULT's sum and the table
+against a reference that takes the passes one at a time, and that no X reaches
+a sum.
+
+Neither model finds an error in the design. Deliberate faults were caught:
+the duplicate rule ahead of the ahead rule, no written-sum register, the
+forward from three ahead taking priority over two ahead, no S2 bypass, no
+command bypass, the pass's write winning over a command, and the forward from
+one ahead winning over the zero flag.
+
+The protocol model needed three rules of use, which the interface
+specification now states: a slot is cleared only once every pass of its old job
+has left the engine, a worker stays within 127 rounds of its slot, and a pass
+arrives within 128 rounds of its round. Its writer also assumed that software
+never reuses a slot while looped-back passes of the old job circulate.
+
+The models leave out the engine's timing (in the protocol model), lost passes
+and retransmission, mask changes inside a job, READ, two jobs sharing a slot,
+more than two workers, reset, enabling and the clock gates, the per-lane copies
+of the control registers, and commands closer than five cycles apart (the
+handshake spaces them by about nineteen).
+
 Verification
 ------------
 
