@@ -947,6 +947,30 @@ module ina_engine_tb;
                      status[STATUS_RUNNING], status[STATUS_STOPPED], running, stopped));
   endtask
 
+  // Read a register and require an exact value
+  task automatic expect_register(bit [11:0] addr, bit [31:0] value);
+    bit [31:0] seen;
+    read_ok(addr, seen);
+    if (seen != value)
+      fail($sformatf("register %03h reads %08h, expected %08h", addr, seen, value));
+  endtask
+
+  // Check how a queued transfer was answered
+  task automatic expect_response(int id, bit error, bit check_data = 1'b0, bit [31:0] rdata = 0);
+    bus_response_t response;
+    bus_wait(id, response);
+    if (response.error != error)
+      fail($sformatf("transfer %0d answered %s, expected %s", id, response.error ? "ERROR" : "OKAY",
+                     error ? "ERROR" : "OKAY"));
+    if (check_data && response.rdata != rdata)
+      fail($sformatf("transfer %0d read %08h, expected %08h", id, response.rdata, rdata));
+  endtask
+
+  task automatic wait_bus_idle();
+    while (stimulus.bus_requests.size() != 0 || address_phase.valid || data_phase.valid)
+      @(posedge fabric_clk);
+  endtask
+
   // ---------------------------------------------------------------------
   // Resets
 
@@ -1001,6 +1025,16 @@ module ina_engine_tb;
     fabric_rst_n = 1'b1;
     fabric_release_edge = fabric_edge;
     fabric_release_ns = $realtime;
+  endtask
+
+  // Reset the register side for three cycles with the bus idle. A transfer
+  // posted on return is sampled while the register logic is still in reset.
+  task automatic fabric_reset_pulse();
+    wait_bus_idle();
+    fabric_cycles(2);
+    assert_fabric_reset();
+    fabric_cycles(3);
+    release_fabric_reset();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1618,6 +1652,8 @@ module ina_engine_tb;
     wait_config_done();
     wait_ready(1'b1);
 
+    pipelined_wait_states();
+
     // every bit of every pipe mask: a pass ahead loops back only for a member
     note("pipe copy of every mask bit");
     for (int pattern = 0; pattern < 2; pattern++) begin
@@ -1661,6 +1697,85 @@ module ina_engine_tb;
     // counters and the run state while running
     check_counters_settled();
     check_run_state(1'b1, 1'b0);
+  endtask
+
+  // Transfers whose next address phase stays on the bus through a wait state
+  // or an ERROR response, with the other direction in that address phase
+  task automatic pipelined_wait_states();
+    int id [$];
+    bit [31:0] command;
+    note("next transfer held through wait states and ERROR responses");
+
+    // read, then a write at once
+    id.delete();
+    id.push_back(stimulus.bus_post(1'b0, ADDR_JOB_MASK + 12'h8));
+    id.push_back(stimulus.bus_post(1'b1, ADDR_JOB_MASK + 12'h18, 32'h2468_ACE1));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_JOB_MASK + 12'h18));
+    id.push_back(stimulus.bus_post(1'b1, ADDR_CTRL, 32'h1));
+    expect_response(id[0], 1'b0, 1'b1, 32'h0BAD_F00D);
+    expect_response(id[1], 1'b0);
+    expect_response(id[2], 1'b0, 1'b1, 32'h2468_ACE1);
+    expect_response(id[3], 1'b0);
+
+    // SLOT_CMD write, then a read and a write at once
+    command = {14'd0, OP_READ, 8'd0, 1'b0, 7'd6};
+    id.delete();
+    id.push_back(stimulus.bus_post(1'b1, ADDR_SLOT_CMD, command));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_SLOT_CMD));
+    id.push_back(stimulus.bus_post(1'b1, ADDR_JOB_MASK + 12'h1C, 32'h1357_9BDF));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_JOB_MASK + 12'h1C));
+    expect_response(id[0], 1'b0);
+    expect_response(id[1], 1'b0, 1'b1, command);
+    expect_response(id[2], 1'b0);
+    expect_response(id[3], 1'b0, 1'b1, 32'h1357_9BDF);
+    wait_command_done();
+
+    // SLOT_CMD write, then a second one at once, which finds it busy
+    id.delete();
+    id.push_back(stimulus.bus_post(1'b1, ADDR_SLOT_CMD, command));
+    id.push_back(stimulus.bus_post(1'b1, ADDR_SLOT_CMD, {14'd0, OP_CLEAR, 8'd1, 1'b0, 7'd6}));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_SLOT_CMD));
+    expect_response(id[0], 1'b0);
+    expect_response(id[1], 1'b1);
+    expect_response(id[2], 1'b0, 1'b1, command);
+    wait_command_done();
+
+    // ERROR, then a read, and ERROR, then a write
+    id.delete();
+    id.push_back(stimulus.bus_post(1'b0, 12'h030));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_JOB_MASK + 12'h18));
+    id.push_back(stimulus.bus_post(1'b1, 12'h034, 32'hFFFF_FFFF));
+    id.push_back(stimulus.bus_post(1'b1, ADDR_JOB_MASK + 12'h18, 32'h0F0F_3C3C));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_JOB_MASK + 12'h1A));
+    id.push_back(stimulus.bus_post(1'b1, ADDR_JOB_MASK + 12'h1C, 32'h0000_0001));
+    id.push_back(stimulus.bus_post(1'b1, ADDR_JOB_MASK + 12'h1C, 32'h8000_0000, 3'b001));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_JOB_MASK + 12'h1C));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_JOB_MASK + 12'h18));
+    expect_response(id[0], 1'b1);
+    expect_response(id[1], 1'b0, 1'b1, 32'h2468_ACE1);
+    expect_response(id[2], 1'b1);
+    expect_response(id[3], 1'b0);
+    expect_response(id[4], 1'b1);
+    expect_response(id[5], 1'b0);
+    expect_response(id[6], 1'b1);
+    expect_response(id[7], 1'b0, 1'b1, 32'h0000_0001);
+    expect_response(id[8], 1'b0, 1'b1, 32'h0F0F_3C3C);
+
+    // reserved operation (a wait state, then ERROR), then a read and a write
+    id.delete();
+    id.push_back(stimulus.bus_post(1'b1, ADDR_SLOT_CMD, {14'd0, OP_RESERVED, 8'd7, 1'b0, 7'd7}));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_SLOT_CMD));
+    id.push_back(stimulus.bus_post(1'b1, ADDR_SLOT_CMD, {14'd0, OP_RESERVED, 8'd7, 1'b0, 7'd7}));
+    id.push_back(stimulus.bus_post(1'b1, ADDR_JOB_MASK + 12'h18, 32'hC3C3_0F0F));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_JOB_MASK + 12'h18));
+    id.push_back(stimulus.bus_post(1'b0, ADDR_STATUS));
+    expect_response(id[0], 1'b1);
+    expect_response(id[1], 1'b0, 1'b1, command);
+    expect_response(id[2], 1'b1);
+    expect_response(id[3], 1'b0);
+    expect_response(id[4], 1'b0, 1'b1, 32'hC3C3_0F0F);
+    expect_response(id[5], 1'b0);
+    wait_config_done();
   endtask
 
   // Run a round of 32 workers on every slot, from a cleared pass number.
@@ -1797,6 +1912,55 @@ module ina_engine_tb;
     end
   endtask
 
+  // One round on a cleared slot that gives every disposition, for a job
+  // whose mask is 32'h0000_000F
+  task automatic mixed_round(int job, int slot);
+    slot_command(OP_CLEAR, slot, 0);
+    stimulus.offer(job, slot, 5, 0, 0, DISP_PASS);
+    stimulus.offer(job, slot, 0, 1, 0, DISP_LOOPBACK);
+    stimulus.offer(job, slot, 0, 0, 0, DISP_ABSORB);
+    stimulus.offer(job, slot, 1, 0, 0, DISP_ABSORB);
+    stimulus.offer(job, slot, 2, 0, 0, DISP_ABSORB);
+    stimulus.offer(job, slot, 3, 0, 0, DISP_RESULT);
+    wait_traffic_done();
+  endtask
+
+  // Pipe resets one or two pipe edges long, started at offsets that sweep a
+  // whole status refresh, so that some land while a snapshot crosses. Each
+  // must clear the counters and bring the configuration back.
+  task automatic short_pipe_resets();
+    bit [31:0] value;
+    for (int trial = 0; trial < 28; trial++) begin
+      int edges = 1 + trial / 14;
+      int offset = 2 * (trial % 14) + trial / 14;
+      int slot = 24 + trial % 4;
+      @(posedge fabric_clk);
+      pipe_cycles(offset);
+      note($sformatf("pipe reset over %0d pipe edges, %0d pipe cycles after a fabric edge", edges, offset));
+      pipe_reset_pulse(edges - 1);
+      wait_ready(1'b1);
+
+      // the reset snapshot has arrived before the masks and CTRL came back
+      for (int d = 0; d < 4; d++) begin
+        read_ok(ADDR_CNT_PASS + 12'(4 * d), value);
+        if (value != 0)
+          fail($sformatf("counter %0d reads %0d after a short pipe reset", d, value));
+      end
+
+      // the masks are back and the table starts from zero
+      stimulus.offer(1, slot, 4, 0, 0, DISP_PASS);
+      stimulus.offer(1, slot, 2, 0, 0, DISP_ABSORB);
+      stimulus.offer(1, slot, 0, 0, 0, DISP_ABSORB);
+      stimulus.offer(1, slot, 3, 0, 0, DISP_ABSORB);
+      stimulus.offer(1, slot, 1, 0, 0, DISP_RESULT);
+      stimulus.offer(2, slot + 4, 1, 0, 0, DISP_ABSORB);
+      stimulus.offer(2, slot + 4, 1, 1, 0, DISP_LOOPBACK);
+      check_counters_settled();
+      if (trial % 7 == 6)
+        check_run_state(1'b1, 1'b0);
+    end
+  endtask
+
   task automatic test_reset_pipe();
     bit [31:0] value;
     bit [31:0] bitmap;
@@ -1872,6 +2036,8 @@ module ina_engine_tb;
     expect_slot(11, 0, 0);
     check_counters_settled();
     check_run_state(1'b1, 1'b0);
+
+    short_pipe_resets();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1970,6 +2136,111 @@ module ina_engine_tb;
       set_mask(1, 32'h0000_000F);
       wait_config_done();
     end
+    check_counters_settled();
+
+    first_reads_after_release();
+    fabric_reset_pipe_held();
+    held_transfer_direction();
+  endtask
+
+  // The first read out of a fabric reset is sampled while the register logic
+  // is held, and no snapshot can be taken before that logic is released, so
+  // it must see the reset value although the pipe has counted.
+  task automatic first_reads_after_release();
+    bit [11:0]     addr;
+    bus_response_t response;
+    bit [31:0]     value;
+    for (int k = 0; k < 5; k++) begin
+      addr = k < 4 ? ADDR_CNT_PASS + 12'(4 * k) : ADDR_STATUS;
+      note($sformatf("read of %03h as the first transfer after a fabric reset", addr));
+      mixed_round(1, 16 + k);
+      fabric_reset_pulse();
+      bus_wait(stimulus.bus_post(1'b0, addr), response);
+      if (response.error || response.waits < 2)
+        fail($sformatf("first read after a fabric reset: ERROR %b after %0d wait states", response.error, response.waits));
+      if (response.rdata != 0)
+        fail($sformatf("register %03h reads %08h in the first read after a fabric reset", addr, response.rdata));
+
+      // later reads take the snapshot once one has arrived
+      for (int d = 0; d < 4; d++)
+        read_ok(ADDR_CNT_PASS + 12'(4 * d), value);
+      write_ok(ADDR_CTRL, 32'h1);
+      set_mask(1, 32'h0000_000F);
+      wait_config_done();
+      check_counters_settled();
+    end
+  endtask
+
+  // With the pipe held in reset no snapshot crosses, so every register must
+  // read zero after a fabric reset for as long as the pipe reset lasts
+  task automatic fabric_reset_pipe_held();
+    note("fabric reset while the pipe is held in reset");
+    mixed_round(1, 21);
+    check_counters_settled();
+    foreach (seen_count[d])
+      if (seen_count[d] == 0)
+        fail($sformatf("no disposition %0d counted before the resets", d));
+    // let a snapshot that was crossing at the pipe reset land first
+    assert_pipe_reset();
+    fabric_cycles(20);
+    fabric_reset_pulse();
+
+    // the pipe is still in reset, so it will take the all-zero configuration
+    scoreboard.pipe_reset();
+
+    for (int round = 0; round < 3; round++) begin
+      for (int d = 0; d < 4; d++)
+        expect_register(ADDR_CNT_PASS + 12'(4 * d), 32'd0);
+      expect_register(ADDR_STATUS, 32'd0);
+      fabric_cycles(10);
+    end
+    expect_register(ADDR_CTRL, 32'd0);
+    expect_register(ADDR_SLOT_CMD, 32'd0);
+    expect_register(ADDR_SLOT_BITMAP, 32'd0);
+    expect_register(ADDR_SLOT_PASS, 32'd0);
+    for (int j = 0; j < 16; j++)
+      expect_register(ADDR_JOB_MASK + 12'(4 * j), 32'd0);
+    for (int d = 0; d < 4; d++)
+      expect_register(ADDR_CNT_PASS + 12'(4 * d), 32'd0);
+    expect_register(ADDR_STATUS, 32'd0);
+
+    // the pipe comes back disabled, and runs again once configured
+    release_pipe_reset();
+    check_counters_settled();
+    check_run_state(1'b0, 1'b1);
+    set_mask(1, 32'h0000_000F);
+    enable_engine();
+    mixed_round(1, 22);
+    check_counters_settled();
+  endtask
+
+  // A transfer sampled while the register logic is in reset waits, with the
+  // next transfer of the other direction already on the bus. Each must
+  // still complete in its own direction.
+  task automatic held_transfer_direction();
+    int first_id;
+    int second_id;
+    string names [2] = '{"read", "write"};
+    for (int order = 0; order < 2; order++) begin
+      note($sformatf("%s held in reset, %s at once", names[order], names[1 - order]));
+      fabric_reset_pulse();
+      if (order == 0) begin
+        first_id = stimulus.bus_post(1'b0, ADDR_JOB_MASK + 12'h14);
+        second_id = stimulus.bus_post(1'b1, ADDR_JOB_MASK + 12'h18, 32'h6666_0006);
+      end else begin
+        first_id = stimulus.bus_post(1'b1, ADDR_JOB_MASK + 12'h14, 32'h5555_0005);
+        second_id = stimulus.bus_post(1'b0, ADDR_JOB_MASK + 12'h18);
+      end
+      expect_response(first_id, 1'b0, order == 0, 32'd0);
+      expect_response(second_id, 1'b0, order == 1, 32'd0);
+      expect_register(ADDR_JOB_MASK + 12'h14, order == 0 ? 32'd0 : 32'h5555_0005);
+      expect_register(ADDR_JOB_MASK + 12'h18, order == 0 ? 32'h6666_0006 : 32'd0);
+      expect_register(ADDR_CTRL, 32'd0);
+    end
+    write_ok(ADDR_CTRL, 32'h1);
+    set_mask(1, 32'h0000_000F);
+    wait_config_done();
+    mixed_round(1, 23);
     check_counters_settled();
   endtask
 
