@@ -24,7 +24,7 @@ place: lane-place lane-views top-place
 
 # Checks that CI runs: sign-off of function and constraints, the flow at full
 # size, equivalence and the floorplan targets
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 test:
 	SIGNOFF_FUNCTION=$(SIGNOFF_FUNCTION) THREADS=$(THREADS) bash scripts/run_checks.sh
