@@ -5,12 +5,12 @@ EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_ENV = GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' THREADS='$(THREADS)' \
 	EQUIV_DIR='$(EQUIV_DIR)' EQUIV_IGNORED_CELLS='$(EQUIV_IGNORED_CELLS)'
 
-# Tap cells have no function and no timing view
-EQUIV_IGNORED_CELLS ?= TAPCELL_ASAP7_75t_R
+# Tap and filler cells have no function and no timing view
+EQUIV_IGNORED_CELLS ?= TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
-# Netlists written by each level's placement
+# The last netlist of each level's flow: the routed partition, the placed top
 # These are named from BUILD, since this file is read before the flow's.
-LANE_EQUIV_NETLIST ?= $(BUILD)/ina_lane/5_place.v
+LANE_EQUIV_NETLIST ?= $(BUILD)/ina_lane/6_final.v
 ENGINE_EQUIV_NETLIST ?= $(BUILD)/ina_engine/5_place.v
 
 # Settings by level
@@ -51,4 +51,10 @@ top-equiv: $(ENGINE_EQUIV_NETLIST)
 $(BUILD)/ina_lane/5_place.v $(BUILD)/ina_engine/5_place.v: %/5_place.v: %/5_place.odb
 	@if [ ! -f $@ ] || [ $< -nt $@ ]; then \
 		echo "equiv: FAIL, $@ is missing or older than $<, so the placement must write it"; exit 1; \
+	fi
+
+# The same for the routed partition
+$(BUILD)/ina_lane/6_final.v: $(BUILD)/ina_lane/6_final.odb
+	@if [ ! -f $@ ] || [ $< -nt $@ ]; then \
+		echo "equiv: FAIL, $@ is missing or older than $<, so the routing must write it"; exit 1; \
 	fi

@@ -12,6 +12,10 @@ PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 OPENROAD ?= openroad
 DRAW = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
+# GDS merge: KLayout in batch mode, on the project's script
+KLAYOUT ?= klayout
+GDS_MERGE = $(KLAYOUT) -zz -r
+
 # Equivalence checks: eqcheck, on a reference written by gatesyn
 include tools/equiv.mk
 
