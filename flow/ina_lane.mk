@@ -1,4 +1,4 @@
-# Lane partition: synthesis to placement and views
+# Lane partition: synthesis to GDS and views
 
 LANE := $(BUILD)/ina_lane
 LANE_RTL := rtl/ina_sizing.vh rtl/ina_lane.v rtl/ina_fold_pair.v rtl/ina_sat_add.v rtl/ina_sram_128x64.v
@@ -27,6 +27,7 @@ TT_LIB_FILES ?= $(foreach vt,$(VT_TAGS),\
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) $(SRAM_LIB)
 CELL_LEFS ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
+CELL_GDS ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
 
 # Settings by stage
 LANE_SYNTH_ENV = \
@@ -60,7 +61,40 @@ LANE_PNR_ENV = \
 	PLACE_DENSITY=0.70 \
 	DONT_USE='*x1p*_ASAP7* *xp*_ASAP7*'
 
+# Settings of the stages after placement, which time two corners in each session
+LANE_BACKEND_ENV = \
+	CORNERS='ss ff' \
+	LIB_FILES_SS='$(SS_LIB_FILES)' \
+	LIB_FILES_FF='$(FF_LIB_FILES)' \
+	CLOCK_LAYERS=M4-M5 \
+	CLOCK_WIRE_LAYER=M5 \
+	SETUP_MARGIN=5
+
+LANE_CTS_ENV = \
+	HOLD_MARGIN=6 \
+	CTS_MAX_SKEW=20 \
+	CTS_BUFFERS='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
+	CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
+
+LANE_ROUTE_ENV = \
+	HOLD_MARGIN=6 \
+	ROUTED_HOLD_MARGIN=4 \
+	ROUTE_ADJUSTMENT=0.2 \
+	ROUTE_SEED=1 \
+	PORT_OFFSET_SHARE=0.05 \
+	PORT_OFFSET_LEAST=30 \
+	FILL_CELLS='$(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt:VT=) FILLER_ASAP7_75t_$(vt:VT=))' \
+	RCX_RULES='$(PLATFORM_DIR)/rcx_patterns.rules'
+
+# The views come from the routed layout once it exists, and until then from
+# the placed one, which lets the top level start early.
+LANE_VIEWS_CHECKPOINT = $(if $(wildcard $(LANE)/6_final.odb),$(LANE)/6_final.odb,$(LANE)/5_place.odb)
+LANE_VIEWS_ENV = VIEWS_CHECKPOINT=$(LANE_VIEWS_CHECKPOINT) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
 LANE_FLOW_TCL := flow/common/read_design.tcl
+LANE_BACKEND_TCL := flow/common/read_design.tcl flow/common/read_corners.tcl flow/common/figures.tcl
+LANE_CTS_STAMP_SETTINGS = $(subst ',,$(LANE_PNR_ENV) $(LANE_BACKEND_ENV) $(LANE_CTS_ENV))
+LANE_ROUTE_STAMP_SETTINGS = $(subst ',,$(LANE_PNR_ENV) $(LANE_BACKEND_ENV) $(LANE_ROUTE_ENV))
 LANE_STAMP_SETTINGS = $(subst ',,$(LANE_PNR_ENV))
 
 # Run one layout stage with its log, its time and its summary
@@ -81,21 +115,33 @@ $(eval $(call content_stamp,ina_lane_scan,$(LANE)/1_synth.v flow/common/scan.tcl
 $(eval $(call content_stamp,ina_lane_floorplan,$(LANE)/2_scan.odb flow/ina_lane/floorplan.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
 $(eval $(call content_stamp,ina_lane_pdn,$(LANE)/3_floorplan.odb flow/ina_lane/pdn.tcl $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
 $(eval $(call content_stamp,ina_lane_place,$(LANE)/4_pdn.odb flow/common/place.tcl flow/common/draw.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
-$(eval $(call content_stamp,ina_lane_views,$(LANE)/5_place.odb flow/common/views.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
+$(eval $(call content_stamp,ina_lane_stitch,$(LANE)/5_place.odb flow/common/stitch.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
+$(eval $(call content_stamp,ina_lane_cts,$(LANE)/5_1_stitch.odb flow/common/cts.tcl $(LANE_SDC) $(LANE_BACKEND_TCL),$(LANE_CTS_STAMP_SETTINGS)))
+$(eval $(call content_stamp,ina_lane_route,$(LANE)/5_2_cts.odb flow/common/route.tcl flow/common/report.tcl flow/common/draw.tcl $(LANE_SDC) $(LANE_BACKEND_TCL),$(LANE_ROUTE_STAMP_SETTINGS)))
+$(eval $(call content_stamp,ina_lane_gds,$(LANE)/6_final.def flow/common/gds.py,$(CELL_GDS) $(CELL_LEFS) $(SRAM_LEF)))
+$(eval $(call content_stamp,ina_lane_views,$(LANE_VIEWS_CHECKPOINT) flow/common/views.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS) $(LANE_VIEWS_ENV)))
 
 # Each stamp reads the checkpoint before it, so that checkpoint is made first
 $(BUILD)/stamps/ina_lane_scan.sha: $(LANE)/1_synth.v
 $(BUILD)/stamps/ina_lane_floorplan.sha: $(LANE)/2_scan.odb
 $(BUILD)/stamps/ina_lane_pdn.sha: $(LANE)/3_floorplan.odb
 $(BUILD)/stamps/ina_lane_place.sha: $(LANE)/4_pdn.odb
-$(BUILD)/stamps/ina_lane_views.sha: $(LANE)/5_place.odb
+$(BUILD)/stamps/ina_lane_stitch.sha: $(LANE)/5_place.odb
+$(BUILD)/stamps/ina_lane_cts.sha: $(LANE)/5_1_stitch.odb
+$(BUILD)/stamps/ina_lane_route.sha: $(LANE)/5_2_cts.odb
+$(BUILD)/stamps/ina_lane_gds.sha: $(LANE)/6_final.def
+$(BUILD)/stamps/ina_lane_views.sha: $(LANE_VIEWS_CHECKPOINT)
 
-.PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-views
+.PHONY: lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-stitch lane-cts lane-route lane-gds lane-views lane-final
 lane-synth: $(LANE)/1_synth.v
 lane-scan: $(LANE)/2_scan.odb
 lane-floorplan: $(LANE)/3_floorplan.odb
 lane-pdn: $(LANE)/4_pdn.odb
 lane-place: $(LANE)/5_place.odb
+lane-stitch: $(LANE)/5_1_stitch.odb
+lane-cts: $(LANE)/5_2_cts.odb
+lane-route: $(LANE)/6_final.odb
+lane-gds: $(LANE)/6_final.gds
 lane-views: $(LANE)/views/ina_lane.lef
 
 # Synthesis
@@ -129,10 +175,51 @@ $(LANE)/5_place.odb: $(BUILD)/stamps/ina_lane_place.sha
 		|| { tail -20 $(LANE)/logs/5_place_draw.log; exit 1; }
 	@echo "ina_lane: picture in $(LANE)/5_place.png"
 
+# Scan chains, stitched by location
+$(LANE)/5_1_stitch.odb: $(BUILD)/stamps/ina_lane_stitch.sha
+	$(call lane_stage,5_1_stitch,flow/common/stitch.tcl)
+
+# Clock tree, port budgets from the tree, setup and hold repair
+$(LANE)/5_2_cts.odb: $(BUILD)/stamps/ina_lane_cts.sha
+	$(call lane_stage,5_2_cts,flow/common/cts.tcl,$(LANE_BACKEND_ENV) $(LANE_CTS_ENV))
+	@sed 's/^/ina_lane: /' $(LANE)/reports/5_2_cts_summary.txt
+
+# Global and detailed routing and fill, then timing at each corner in a
+# session of its own and a picture
+$(LANE)/6_final.def $(LANE)/6_final.v: $(LANE)/6_final.odb
+
+$(LANE)/6_final.odb: $(BUILD)/stamps/ina_lane_route.sha
+	$(call lane_stage,6_route,flow/common/route.tcl,$(LANE_BACKEND_ENV) $(LANE_ROUTE_ENV))
+	@sed 's/^/ina_lane: /' $(LANE)/reports/6_route_summary.txt
+	$(call lane_stage,6_report_ss,flow/common/report.tcl,$(LANE_ROUTE_ENV) CORNER=ss LIB_FILES='$(SS_LIB_FILES)')
+	$(call lane_stage,6_report_ff,flow/common/report.tcl,$(LANE_ROUTE_ENV) CORNER=ff LIB_FILES='$(FF_LIB_FILES)')
+	@cat $(LANE)/reports/6_final_ss_summary.txt $(LANE)/reports/6_final_ff_summary.txt | sed 's/^/ina_lane: /'
+	@env $(LANE_PNR_ENV) LAYOUT_DEF=$(LANE)/6_final.def IMAGE=$(LANE)/6_final.png \
+		$(DRAW) flow/common/draw.tcl > $(LANE)/logs/6_final_draw.log 2>&1 \
+		|| { tail -20 $(LANE)/logs/6_final_draw.log; exit 1; }
+	@echo "ina_lane: picture in $(LANE)/6_final.png"
+
+# GDS, merged from the routed DEF and the cells' drawings
+# The SRAM has no drawing, so its cell stays empty.
+$(LANE)/6_final.gds: $(BUILD)/stamps/ina_lane_gds.sha
+	@echo "ina_lane: 6_final.gds"
+	@start=$$(date +%s); \
+	env LAYOUT_DEF=$(LANE)/6_final.def GDS_FILE=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(SRAM_LEF)' CELL_GDS='$(CELL_GDS)' \
+		GDS_ALLOW_EMPTY='^fakeregfile_' $(GDS_MERGE) flow/common/gds.py > $(LANE)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(LANE)/logs/6_gds.log; exit 1; }; \
+	echo "ina_lane: 6_final.gds took $$(( $$(date +%s) - start )) s"
+	@grep '^gds: ' $(LANE)/logs/6_gds.log
+
 # Abstract and timing views, each corner in a session of its own
 $(LANE)/views/ina_lane_ss.lib $(LANE)/views/ina_lane_ff.lib $(LANE)/views/ina_lane_tt.lib: $(LANE)/views/ina_lane.lef
 
 $(LANE)/views/ina_lane.lef: $(BUILD)/stamps/ina_lane_views.sha
-	$(call lane_stage,6_views_ss,flow/common/views.tcl,CORNER=ss ABSTRACT_LEF=$(LANE)/views/ina_lane.lef)
-	$(call lane_stage,6_views_ff,flow/common/views.tcl,CORNER=ff LIB_FILES='$(FF_LIB_FILES)')
-	$(call lane_stage,6_views_tt,flow/common/views.tcl,CORNER=tt LIB_FILES='$(TT_LIB_FILES)')
+	$(call lane_stage,7_views_ss,flow/common/views.tcl,$(LANE_VIEWS_ENV) CORNER=ss ABSTRACT_LEF=$(LANE)/views/ina_lane.lef)
+	$(call lane_stage,7_views_ff,flow/common/views.tcl,$(LANE_VIEWS_ENV) CORNER=ff LIB_FILES='$(FF_LIB_FILES)')
+	$(call lane_stage,7_views_tt,flow/common/views.tcl,$(LANE_VIEWS_ENV) CORNER=tt LIB_FILES='$(TT_LIB_FILES)')
+
+# Routed layout, GDS and the views from the routed layout
+# A second make reads the views' checkpoint anew, now that the routed one exists.
+lane-final: $(LANE)/6_final.gds
+	@$(MAKE) --no-print-directory lane-views
