@@ -106,32 +106,59 @@ def tally(components, macros, partitions):
     return result
 
 
+def read_pending(path):
+    """Keys of the pending list that name no sign-off check (no colon)"""
+    keys = set()
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for text in handle:
+                words = text.split()
+                if words and not words[0].startswith("#") and ":" not in words[0]:
+                    keys.add(words[0])
+    return keys
+
+
 class Report:
-    """One line per check: name, figure, limit, verdict"""
+    """One line per check: name, figure, limit, verdict
 
-    def __init__(self):
+    A miss whose key stands in the pending list is reported as PENDING and does
+    not fail the run. A listed key whose check passes fails, since its row must
+    then be removed."""
+
+    def __init__(self, pending=()):
         self.counts = {}
+        self.pending = set(pending)
 
-    def line(self, name, figure, limit, verdict):
-        verdict = "PASS" if verdict else "FAIL"
+    def line(self, name, figure, limit, verdict, key=None):
+        listed = key is not None and key in self.pending
+        if verdict and listed:
+            verdict = "FAIL"
+            figure += ", but %s is still listed as pending" % key
+        elif verdict:
+            verdict = "PASS"
+        elif listed:
+            verdict = "PENDING"
+        else:
+            verdict = "FAIL"
         self.counts[verdict] = self.counts.get(verdict, 0) + 1
         print("%-36s %-60s %-24s %s" % (name, figure, limit, verdict), flush=True)
 
     def finish(self):
-        print("%d passed, %d failed" % (self.counts.get("PASS", 0), self.counts.get("FAIL", 0)))
+        print("%d passed, %d failed, %d pending" % (self.counts.get("PASS", 0), self.counts.get("FAIL", 0),
+                                                    self.counts.get("PENDING", 0)))
         return 1 if self.counts.get("FAIL") else 0
 
 
-def report_level(report, label, level):
+def report_level(report, label, level, key):
     share = 100.0 * level.tags.get(SLVT_TAG, 0) / level.cells if level.cells else 0.0
     flavors = ", ".join("%s %.1f %%" % (tag, 100.0 * number / level.cells)
                         for tag, number in sorted(level.tags.items()))
     report.line("SLVT cells" + label, "%d of %d, %.2f %% (%s)" % (level.tags.get(SLVT_TAG, 0), level.cells, share, flavors),
-                "<= %.0f %% of cells" % SLVT_LIMIT, level.cells > 0 and share <= SLVT_LIMIT)
+                "<= %.0f %% of cells" % SLVT_LIMIT, level.cells > 0 and share <= SLVT_LIMIT, "slvt_share_" + key)
     share = 100.0 * level.hold_area / level.area if level.area else 0.0
     report.line("hold buffers" + label, "%d cells, %.1f of %.1f um2, %.2f %%" % (
         level.hold_cells, level.hold_area, level.area, share),
-        "< %.0f %% of cell area" % HOLD_LIMIT, level.area > 0 and share < HOLD_LIMIT)
+        "< %.0f %% of cell area" % HOLD_LIMIT, level.area > 0 and share < HOLD_LIMIT, "hold_buffer_share_" + key)
 
 
 def main():
@@ -140,8 +167,9 @@ def main():
     parser.add_argument("--partition", action="append", default=[], metavar="NAME=DEF",
                         help="hardened partition and its DEF, counted in the flat figures")
     parser.add_argument("--lef", nargs="+", default=None, help="cell and SRAM LEF files, one for each threshold voltage")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list whose own keys excuse a miss")
     args = parser.parse_args()
-    report = Report()
+    report = Report(read_pending(args.pending))
 
     lefs = args.lef or default_lefs()
     missing = [path for path in lefs + [args.def_file] + [item.split("=", 1)[-1] for item in args.partition]
@@ -172,7 +200,7 @@ def main():
     report.line("cell masters", "%d unknown%s" % (len(unknown), (", " + unknown[0]) if unknown else ""),
                 "all in the kit views", not unknown)
 
-    report_level(report, "", level)
+    report_level(report, "", level, design)
     if partitions:
         flat = tally(components, macros, partitions)
         instances = {name: sum(1 for _, master in components if master == name) for name in partitions}
@@ -180,7 +208,7 @@ def main():
         for name, count in sorted(instances.items()):
             if count == 0:
                 report.line("partition " + name, "no instance in %s" % design, "at least one", False)
-        report_level(report, label, flat)
+        report_level(report, label, flat, design + "_flat")
 
     return report.finish()
 

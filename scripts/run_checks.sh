@@ -41,10 +41,11 @@ for level in ina_lane ina_engine; do
     signoff_step "$level-function" run "signoff/$level.toml" --only "$SIGNOFF_FUNCTION" --out "$out/$level-function"
 done
 
-step lane-flow make lane-place lane-views THREADS="$THREADS"
+step lane-flow make lane-final lane-views THREADS="$THREADS"
 step top-flow make top-place THREADS="$THREADS"
 step lane-equiv make lane-equiv THREADS="$THREADS"
 step top-equiv make top-equiv THREADS="$THREADS"
+signoff_step ina_lane-routed run signoff/ina_lane.toml --only routing,slack --out "$out/ina_lane-routed"
 signoff_step ina_lane-early run signoff/ina_lane.toml --early build/ina_lane/5_place.def --out "$out/ina_lane-early"
 signoff_step ina_engine-early run signoff/ina_engine.toml --early build/ina_engine/5_place.def --out "$out/ina_engine-early"
 step floorplan make check-floorplan

@@ -3,7 +3,8 @@ design = "designs/ina_lane.json"
 
 [files]
 synth = "build/ina_lane/1_synth.v"
-def = "build/ina_lane/5_place.def"
+def = "build/ina_lane/6_final.def"
+gds = "build/ina_lane/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -47,6 +48,11 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lock-up latch, transparent while the clock is low"
 
 [[inserted]]
 hold = { scan_en = 0 }
