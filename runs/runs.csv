@@ -5,3 +5,6 @@ engine-place-1,2026-12-21,ina_engine,placement,-250,,,,,,"spine 50 um wide, abou
 engine-place-2,2026-12-21,ina_engine,placement,-197.5,-18123.3,18.5,0,,6193.9,"spine sized at 55%, default synthesis: table bypass short"
 engine-place-3,2026-12-21,ina_engine,placement,11.9,0.0,21.8,0,,6219.8,"high-effort synthesis for speed"
 engine-place-4,2026-12-21,ina_engine,placement,-9.7,-14.3,19.8,0,,6154.6,"job masks in one register each; 29,952 cells synthesized"
+lane-route-1,2026-12-21,ina_lane,GDS,8.8,0.0,10.2,0,0,3195.3,"stitched, tree with bounded skew, hold repaired before and after detailed routing; hold buffers 8.83% of cell area"
+lane-route-2,2026-12-21,ina_lane,detailed route,,,,,5,,"trial: minimum input delay of 10 ps on in_slice and 25 ps on ctl_; detailed route left 5 violations and shorts, not kept"
+engine-cts-1,2026-12-21,ina_engine,clock tree,-294.7,-8211.8,5.4,,,,"scripted H-tree on the placed partition views, which carry no partition insertion yet"
