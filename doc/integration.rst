@@ -66,9 +66,11 @@ chain 20 its register-domain flops.
 Views
 -----
 
-``make place`` writes the partition's abstract (``build/ina_lane/views/ina_lane.lef``)
+``make lane-final`` routes the partition and writes its GDS
+(``build/ina_lane/6_final.gds``), its abstract (``build/ina_lane/views/ina_lane.lef``)
 and its timing views at SS, TT and FF (``ina_lane_ss.lib``, ``ina_lane_tt.lib``,
 ``ina_lane_ff.lib``), each written in a session of its own from constraints
-without a driving cell. They come from the placed partition without a clock
-tree, so they are estimates until the partition is routed. The top level's
-GDS, abstract and timing model for the pipe are not built yet.
+without a driving cell and with the partition's clock insertion in its arcs.
+Before the partition is routed, ``make place`` writes the same views from the
+placed partition without a clock tree, as estimates. The top level's GDS,
+abstract and timing model for the pipe are not built yet.

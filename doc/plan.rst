@@ -456,6 +456,12 @@ after the first global placement.
    * - ``scan_in[20]``
      - The spine's register-domain flops
 
+In the partition each chain ends in a lock-up latch (``DLLx1``), open while
+the clock is low, and an AND gate with ``scan_en`` drives ``scan_out``. The
+gate holds the output at zero in functional mode, as the RTL does, because the
+latch opens in mid-cycle and could not meet the functional budget of the port.
+The partition's eight chains are 631 flops each (run lane-route-1).
+
 Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` high. ``scan_en`` is
 also the test enable of every clock gate.
 
