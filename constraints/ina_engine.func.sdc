@@ -96,3 +96,7 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[20]}]
 set_false_path -from [get_ports {scan_in[*]}]
 # The last register of each chain toggles with functional data that the tester ignores here.
 set_false_path -to [get_ports {scan_out[*]}]
+# Each partition drives scan_out through an AND with scan_en, held low here, so the chain
+# links between partitions carry a constant that the partitions' timing views cannot show.
+# Cut their setup and keep their hold.
+set_false_path -setup -to [get_pins {u_lane*/scan_in[*]}]

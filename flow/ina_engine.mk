@@ -1,4 +1,4 @@
-# Top level: synthesis to placement
+# Top level: synthesis to routing
 
 ENGINE := $(BUILD)/ina_engine
 ENGINE_RTL := $(sort $(wildcard rtl/*.v))
@@ -6,10 +6,11 @@ ENGINE_INCLUDES := $(sort $(wildcard rtl/*.vh))
 ENGINE_SDC := constraints/ina_engine.func.sdc
 ENGINE_FLOW_TCL := flow/common/read_design.tcl
 
-# The partition comes in as its abstract and its slow timing view
+# The partition comes in as its abstract and its timing views
 LANE_VIEWS ?= $(LANE)/views
 ENGINE_LANE_LEF := $(LANE_VIEWS)/ina_lane.lef
 ENGINE_LANE_LIB := $(LANE_VIEWS)/ina_lane_ss.lib
+ENGINE_LANE_LIB_FF := $(LANE_VIEWS)/ina_lane_ff.lib
 
 # Settings by stage
 # Synthesis works harder for speed here, since the table read and its bypasses in the spine
@@ -53,12 +54,73 @@ ENGINE_PNR_ENV = \
 	PLACE_DENSITY=0.60 \
 	MAX_WIRE_LENGTH=80
 
+# The stages from the clock tree on time both corners in each session
+ENGINE_BACKEND_ENV = \
+	CORNERS='ss ff' \
+	LIB_FILES_SS='$(SS_LIB_FILES) $(ENGINE_LANE_LIB)' \
+	LIB_FILES_FF='$(FF_LIB_FILES) $(ENGINE_LANE_LIB_FF)' \
+	DELAY_CELLS='$(foreach vt,R L,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(vt) BUFx4_ASAP7_75t_$(vt) BUFx4f_ASAP7_75t_$(vt))' \
+	AREA_PER_PERIOD=20 \
+	SETUP_MARGIN=10 \
+	HOLD_MARGIN=0
+
+# H-tree, spine branch and leaves
+# The spine's registers and the registers far from it are delayed to the partitions' own
+# registers, whose insertion comes from the partition's views. Delay chains are of LVT cells,
+# whose delay follows the trees' from corner to corner better than RVT cells do.
+ENGINE_CTS_ENV = \
+	PARTITION_LIB='$(ENGINE_LANE_LIB)' \
+	PARTITION_LIB_FF='$(ENGINE_LANE_LIB_FF)' \
+	SPINE_CLOCK_REACH=50 \
+	HTREE_BUFFER=BUFx12f_ASAP7_75t_L \
+	GATE_DRIVER=BUFx12f_ASAP7_75t_L \
+	TAP_BUFFER=BUFx16f_ASAP7_75t_L \
+	LEAF_BUFFER=BUFx4f_ASAP7_75t_L \
+	DELAY_BUFFER=BUFx2_ASAP7_75t_L \
+	HTREE_EDGE_OFFSET=3 \
+	SPINE_BRANCH_INSET=8 \
+	TRUNK_LAYER=M7 \
+	HTREE_LAYER=M6 \
+	HTREE_LENGTH_MATCH=2 \
+	TAP_TOLERANCE=3 \
+	LEAF_TOLERANCE=8 \
+	MATCH_SAMPLE=200 \
+	CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
+	CTS_MAX_SKEW=30 \
+	CTS_CLUSTER_SIZE=30
+
+# Routing
+# Detailed routing starts only from a global route without overflow whose setup and hold are
+# within these gates. The setup gate is 5% of the period, the margin that placement is held
+# to, since detailed routing and its repair on extracted wires have gained 20 to 40 ps.
+ENGINE_ROUTE_ENV = \
+	ROUTE_HOLD_MARGIN=-0.1 \
+	ROUTED_HOLD_MARGIN=2 \
+	ROUTE_SETUP_GATE=32 \
+	ROUTE_HOLD_GATE=5 \
+	ROUTE_SEED=1 \
+	FILL_CELLS='$(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt:VT=) FILLER_ASAP7_75t_$(vt:VT=))' \
+	RCX_RULES='$(PLATFORM_DIR)/rcx_patterns.rules'
+
+# Clock tree report, with the specification's targets as its limits
+ENGINE_CLOCK_ENV = \
+	PARTITION_LIB='$(ENGINE_LANE_LIB)' \
+	PARTITION_LIB_FF='$(ENGINE_LANE_LIB_FF)' \
+	SPREAD_LIMIT=15 \
+	SKEW_LIMIT=120 \
+	INSERTION_LIMIT=650 \
+	CLOCK_HOP_LIMIT=150
+ENGINE_BACKEND_TCL := flow/common/read_design.tcl flow/common/read_corners.tcl
+
 # Stamps, which move only when the content of a stage's inputs moves
 $(eval $(call content_stamp,ina_engine_synth,$(ENGINE_RTL) $(ENGINE_INCLUDES) $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LEF) tools/synth.tcl,FOLD_LANES=$(FOLD_LANES) VT=$(VT_TAGS)))
 $(eval $(call content_stamp,ina_engine_scan,$(ENGINE)/1_synth.v flow/common/scan.tcl $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 $(eval $(call content_stamp,ina_engine_floorplan,$(ENGINE)/2_scan.odb flow/ina_engine/floorplan.tcl $(ENGINE_LANE_LEF) $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 $(eval $(call content_stamp,ina_engine_pdn,$(ENGINE)/3_floorplan.odb flow/ina_engine/pdn.tcl $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 $(eval $(call content_stamp,ina_engine_place,$(ENGINE)/4_pdn.odb flow/ina_engine/place.tcl flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
+$(eval $(call content_stamp,ina_engine_cts,$(ENGINE)/5_place.odb flow/ina_engine/cts.tcl flow/ina_engine/clock_nodes.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_CTS_ENV))))
+$(eval $(call content_stamp,ina_engine_grt,$(ENGINE)/5_cts.odb flow/ina_engine/grt.tcl flow/ina_engine/clock_nodes.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))))
+$(eval $(call content_stamp,ina_engine_route,$(ENGINE)/6_1_grt.odb flow/ina_engine/route.tcl flow/ina_engine/report.tcl flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))))
 
 # Each stamp reads the checkpoint before it, so that checkpoint is made first
 $(BUILD)/stamps/ina_engine_synth.sha: $(ENGINE_LANE_LEF)
@@ -66,13 +128,19 @@ $(BUILD)/stamps/ina_engine_scan.sha: $(ENGINE)/1_synth.v
 $(BUILD)/stamps/ina_engine_floorplan.sha: $(ENGINE)/2_scan.odb
 $(BUILD)/stamps/ina_engine_pdn.sha: $(ENGINE)/3_floorplan.odb
 $(BUILD)/stamps/ina_engine_place.sha: $(ENGINE)/4_pdn.odb
+$(BUILD)/stamps/ina_engine_cts.sha: $(ENGINE)/5_place.odb
+$(BUILD)/stamps/ina_engine_grt.sha: $(ENGINE)/5_cts.odb
+$(BUILD)/stamps/ina_engine_route.sha: $(ENGINE)/6_1_grt.odb
 
-.PHONY: top-synth top-scan top-floorplan top-pdn top-place
+.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-cts top-grt top-route
 top-synth: $(ENGINE)/1_synth.v
 top-scan: $(ENGINE)/2_scan.odb
 top-floorplan: $(ENGINE)/3_floorplan.odb
 top-pdn: $(ENGINE)/4_pdn.odb
 top-place: $(ENGINE)/5_place.odb
+top-cts: $(ENGINE)/5_cts.odb $(ENGINE)/reports/5_cts_clock.txt
+top-grt: $(ENGINE)/6_1_grt.odb $(ENGINE)/reports/6_1_grt_clock.txt
+top-route: $(ENGINE)/6_final.odb $(ENGINE)/reports/6_final_clock.txt
 
 # Synthesis, with the partitions as black boxes timed by their view
 $(ENGINE)/1_synth.v: $(BUILD)/stamps/ina_engine_synth.sha
@@ -106,13 +174,62 @@ $(ENGINE)/5_place.odb: $(BUILD)/stamps/ina_engine_place.sha
 		|| { tail -20 $(ENGINE)/logs/5_place_draw.log; exit 1; }
 	@echo "ina_engine: picture in $(ENGINE)/5_place.png"
 
+# H-tree by script, the spine's and the register clock's trees, and repair
+$(ENGINE)/5_cts.def $(ENGINE)/5_cts.v: $(ENGINE)/5_cts.odb
+
+$(ENGINE)/5_cts.odb: $(BUILD)/stamps/ina_engine_cts.sha
+	$(call engine_stage,5_cts,flow/ina_engine/cts.tcl,$(ENGINE_BACKEND_ENV) $(ENGINE_CTS_ENV))
+	@grep '^cts: ' $(ENGINE)/logs/5_cts.log | sed 's/^cts: /ina_engine: /'
+	@sed 's/^/ina_engine: /' $(ENGINE)/reports/5_cts_summary.txt
+
+$(ENGINE)/reports/5_cts_clock.txt: $(ENGINE)/5_cts.odb scripts/clock_tree_report.tcl
+	$(call engine_clock_report,5_cts,placement)
+
+# Global route, repair on its wires, and the gate for detailed routing
+$(ENGINE)/6_1_grt.def: $(ENGINE)/6_1_grt.odb
+
+$(ENGINE)/6_1_grt.odb: $(BUILD)/stamps/ina_engine_grt.sha
+	$(call engine_stage,6_1_grt,flow/ina_engine/grt.tcl,$(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))
+	@sed 's/^/ina_engine: /' $(ENGINE)/reports/6_1_grt_summary.txt
+
+$(ENGINE)/reports/6_1_grt_clock.txt: $(ENGINE)/6_1_grt.odb scripts/clock_tree_report.tcl
+	$(call engine_clock_report,6_1_grt,global_routing)
+
+# Detailed route and fill, then timing at each corner in a session of its own and a picture
+$(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final_ss.spef $(ENGINE)/6_final_ff.spef: $(ENGINE)/6_final.odb
+
+$(ENGINE)/6_final.odb: $(BUILD)/stamps/ina_engine_route.sha
+	$(call engine_stage,6_route,flow/ina_engine/route.tcl,$(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))
+	@sed 's/^/ina_engine: /' $(ENGINE)/reports/6_route_summary.txt
+	$(call engine_stage,6_report_ss,flow/ina_engine/report.tcl,$(ENGINE_ROUTE_ENV) CORNER=ss LIB_FILES='$(SS_LIB_FILES) $(ENGINE_LANE_LIB)')
+	$(call engine_stage,6_report_ff,flow/ina_engine/report.tcl,$(ENGINE_ROUTE_ENV) CORNER=ff LIB_FILES='$(FF_LIB_FILES) $(ENGINE_LANE_LIB_FF)')
+	@cat $(ENGINE)/reports/6_final_ss_summary.txt $(ENGINE)/reports/6_final_ff_summary.txt | sed 's/^/ina_engine: /'
+	@env $(ENGINE_PNR_ENV) LAYOUT_DEF=$(ENGINE)/6_final.def IMAGE=$(ENGINE)/6_final.png \
+		$(DRAW) flow/common/draw.tcl > $(ENGINE)/logs/6_final_draw.log 2>&1 \
+		|| { tail -20 $(ENGINE)/logs/6_final_draw.log; exit 1; }
+	@echo "ina_engine: picture in $(ENGINE)/6_final.png"
+
+$(ENGINE)/reports/6_final_clock.txt: $(ENGINE)/6_final.odb scripts/clock_tree_report.tcl
+	$(call engine_clock_report,6_final,extracted,SPEF_SS=$(ENGINE)/6_final_ss.spef SPEF_FF=$(ENGINE)/6_final_ff.spef)
+
 # Run one stage of the layout tool with a log and its time
-# $(1) stage name, $(2) script
+# $(1) stage name, $(2) script, $(3) further settings
 define engine_stage
 	@mkdir -p $(ENGINE)/logs $(ENGINE)/reports
 	@echo "ina_engine: $(1)"
 	@start=$$(date +%s); \
-	env $(ENGINE_PNR_ENV) $(PNR) -log $(ENGINE)/logs/$(1).log $(2) > /dev/null 2>&1 \
+	env $(ENGINE_PNR_ENV) $(3) $(PNR) -log $(ENGINE)/logs/$(1).log $(2) > /dev/null 2>&1 \
 		|| { tail -30 $(ENGINE)/logs/$(1).log; exit 1; }; \
 	echo "ina_engine: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Measure the clock tree of a checkpoint, which fails on a target that it misses
+# $(1) checkpoint name, $(2) parasitics, $(3) further settings
+define engine_clock_report
+	@echo "ina_engine: clock tree of $(1)"
+	@env $(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_CLOCK_ENV) $(3) CHECKPOINT=$(ENGINE)/$(1).odb \
+		PARASITICS=$(2) CLOCK_REPORT=$@ $(PNR) -log $(ENGINE)/logs/$(1)_clock.log scripts/clock_tree_report.tcl \
+		> /dev/null 2>&1 && status=0 || status=$$?; \
+	grep '^clock report: ' $(ENGINE)/logs/$(1)_clock.log | sed 's/^clock report: /ina_engine: /'; \
+	exit $$status
 endef
