@@ -73,7 +73,8 @@
       "+test=reset_fabric",
       "+test=enable",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",

@@ -103,6 +103,7 @@ module ina_engine_tb;
   ina_scoreboard scoreboard;
 
   longint       pipe_edge;
+  real          pipe_rise_ns;
   longint       fabric_edge;
   bit           pipe_started;
   bit           fabric_started;
@@ -153,6 +154,7 @@ module ina_engine_tb;
 
   always @(posedge pipe_clk) begin
     pipe_edge = pipe_edge + 1;
+    pipe_rise_ns = $realtime;
     pipe_reset_at_edge[pipe_edge % HISTORY] = !pipe_rst_n;
   end
 
@@ -171,6 +173,17 @@ module ina_engine_tb;
   } taken_t;
 
   taken_t  taken [$];
+
+  // Dispositions kept for a test that inspects them itself
+  typedef struct {
+    longint    take_edge;
+    bit [23:0] hdr;
+    disp_t     disp;
+    slice_t    out;
+  } seen_t;
+
+  seen_t   seen_passes [$];
+  bit      recording;
 
   bit      ready_seen [HISTORY];
   slice_t  slice_seen [HISTORY];
@@ -301,6 +314,14 @@ module ina_engine_tb;
         fail($sformatf("pass %06h taken at edge %0d: out_slice differs from the test's own sum",
                        taken[0].hdr, taken[0].take_edge));
       seen_count[out_disp] = seen_count[out_disp] + 32'd1;
+      if (recording) begin
+        seen_t seen;
+        seen.take_edge = taken[0].take_edge;
+        seen.hdr = taken[0].hdr;
+        seen.disp = disp_t'(out_disp);
+        seen.out = out_slice;
+        seen_passes.push_back(seen);
+      end
       if (trace_pipe)
         $display("pipe %0d: disposition %0d for %06h", m, out_disp, taken[0].hdr);
       dispositions_total++;
@@ -2381,6 +2402,438 @@ module ina_engine_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Test: counterexamples of the protocol and pipeline models
+
+  localparam int JOB_PAIR   = 1;
+  localparam int JOB_SINGLE = 2;
+  localparam int JOB_OLD    = 3;
+  localparam int JOB_NEW    = 4;
+
+  // Open ends of a range of CLEAR edges
+  localparam int EDGE_EARLY = -1000;
+  localparam int EDGE_LATE  = 1000;
+
+  // Phase windows of the fabric edge that launches a swept CLEAR, in pipe
+  // cycles after a pipe_clk rise. Both stay clear of the pipe edges, so the
+  // bench's own ordering of events at one time step never decides a trial.
+  localparam real PHASE_WIDTH = 0.15;
+  real phase_low [2] = '{0.05, 0.30};
+
+  typedef struct {
+    int edge_number;
+    int job;
+    int slot;
+    int worker;
+    int pass;
+  } step_t;
+
+  // One outcome that the specification allows, and the CLEAR edges giving
+  // it. Each out_slice is named by the set of the trial's slices that it
+  // sums, bit k standing for the slice of pass k.
+  typedef struct {
+    string     name;
+    int        first_edge;
+    int        last_edge;
+    disp_t     disp [4];
+    bit [3:0]  parts [4];
+    bit [31:0] bitmap;
+    bit [7:0]  counter;
+  } allowed_t;
+
+  string    sweep_name;
+  int       sweep_exact;
+  int       sweep_clear_pass;
+  step_t    sweep_steps [$];
+  slice_t   sweep_slices [4];
+  allowed_t allowed [$];
+
+  function automatic slice_t saturating_sum(slice_t a, slice_t b);
+    slice_t total;
+    total = '0;
+    for (int e = 0; e < ELEMENTS; e++)
+      total[32*e +: 32] = ina_ref::add_saturate(int'(a[32*e +: 32]), int'(b[32*e +: 32]));
+    return total;
+  endfunction
+
+  task automatic start_case(string text);
+    note(text);
+    seen_passes.delete();
+  endtask
+
+  // The passes of a case were taken at the edges that it names
+  function automatic void check_edges(int edges [$]);
+    if (seen_passes.size() != edges.size())
+      fail($sformatf("%0d dispositions recorded, the case has %0d passes", seen_passes.size(), edges.size()));
+    foreach (edges[i])
+      if (seen_passes[i].take_edge - seen_passes[0].take_edge != edges[i] - edges[0])
+        fail($sformatf("pass %0d of the case taken at edge %0d, expected edge %0d", i,
+                       seen_passes[i].take_edge - seen_passes[0].take_edge + edges[0], edges[i]));
+  endfunction
+
+  // Cases that fix every edge themselves
+  task automatic model_fixed_cases();
+    slice_t s [4];
+    foreach (s[k])
+      s[k] = stimulus.slice();
+
+    // leave an older sum in the SRAM word, so a missed forward shows
+    start_case("worker 1 three edges behind worker 0, its SRAM read at the edge of the write");
+    slot_command(OP_CLEAR, 0, 0);
+    stimulus.offer(JOB_PAIR, 0, 0, 0, 0, DISP_ABSORB);
+    stimulus.offer(JOB_PAIR, 0, 1, 0, 6, DISP_RESULT);
+    wait_traffic_done();
+    slot_command(OP_CLEAR, 0, 0);
+    seen_passes.delete();
+    stimulus.offer_slice(JOB_PAIR, 0, 0, 0, s[0], DISP_ABSORB);
+    stimulus.offer_slice(JOB_PAIR, 0, 1, 0, s[1], DISP_RESULT, 2, 1'b1, saturating_sum(s[0], s[1]));
+    wait_traffic_done();
+    check_edges('{1, 4});
+    expect_slot(0, 0, 1);
+
+    start_case("passes 0, 1 and 2 of one worker on three edges, each its own round");
+    slot_command(OP_CLEAR, 0, 0);
+    for (int k = 0; k < 3; k++)
+      stimulus.offer_slice(JOB_SINGLE, 0, 0, k, s[k], DISP_RESULT, 0, 1'b1, s[k]);
+    wait_traffic_done();
+    check_edges('{1, 2, 3});
+    expect_slot(0, 0, 3);
+
+    // the stale pass takes worker 0's place in the new job's round
+    start_case("stale pass of the old job after the CLEAR for the new job");
+    slot_command(OP_CLEAR, 0, 0);
+    stimulus.offer(JOB_OLD, 0, 0, 0, 0, DISP_ABSORB);
+    stimulus.offer(JOB_OLD, 0, 1, 0, 0, DISP_RESULT);
+    stimulus.offer(JOB_OLD, 0, 1, 1, 0, DISP_ABSORB);
+    wait_traffic_done();
+    slot_command(OP_CLEAR, 0, 0);
+    seen_passes.delete();
+    stimulus.offer_slice(JOB_OLD, 0, 0, 0, s[0], DISP_ABSORB);
+    stimulus.offer_slice(JOB_NEW, 0, 0, 0, s[1], DISP_PASS, 3);
+    stimulus.offer_slice(JOB_NEW, 0, 1, 0, s[2], DISP_ABSORB);
+    stimulus.offer_slice(JOB_NEW, 0, 2, 0, s[3], DISP_RESULT, 0, 1'b1,
+                         saturating_sum(saturating_sum(s[0], s[2]), s[3]));
+    wait_traffic_done();
+    check_edges('{1, 5, 6, 7});
+    expect_slot(0, 0, 1);
+
+    start_case("at counter 0 pass 127 loops back and pass 128 is behind");
+    slot_command(OP_CLEAR, 0, 0);
+    stimulus.offer(JOB_SINGLE, 0, 0, 127, 0, DISP_LOOPBACK);
+    stimulus.offer(JOB_SINGLE, 0, 0, 128, 0, DISP_PASS);
+    stimulus.offer_slice(JOB_SINGLE, 0, 0, 0, s[0], DISP_RESULT, 0, 1'b1, s[0]);
+    wait_traffic_done();
+    check_edges('{1, 2, 3});
+    expect_slot(0, 0, 1);
+
+    start_case("a late pass 0 loops back at counter 129 and is behind at 128");
+    slot_command(OP_CLEAR, 0, 129);
+    stimulus.offer(JOB_SINGLE, 0, 0, 0, 0, DISP_LOOPBACK);
+    wait_traffic_done();
+    expect_slot(0, 0, 129);
+    slot_command(OP_CLEAR, 0, 128);
+    stimulus.offer(JOB_SINGLE, 0, 0, 0, 0, DISP_PASS);
+    stimulus.offer_slice(JOB_SINGLE, 0, 0, 128, s[1], DISP_RESULT, 0, 1'b1, s[1]);
+    wait_traffic_done();
+    expect_slot(0, 0, 129);
+
+    start_case("worker 0 a round ahead is looped back and then absorbed, a pass ahead outside the mask passes");
+    slot_command(OP_CLEAR, 0, 0);
+    stimulus.offer_slice(JOB_PAIR, 0, 0, 0, s[0], DISP_ABSORB);
+    stimulus.offer_slice(JOB_PAIR, 0, 0, 1, s[1], DISP_LOOPBACK);
+    stimulus.offer_slice(JOB_PAIR, 0, 1, 0, s[2], DISP_RESULT, 0, 1'b1, saturating_sum(s[0], s[2]));
+    stimulus.offer_slice(JOB_PAIR, 0, 0, 1, s[1], DISP_ABSORB);
+    stimulus.offer(JOB_SINGLE, 0, 1, 2, 0, DISP_PASS);
+    stimulus.offer_slice(JOB_PAIR, 0, 1, 1, s[3], DISP_RESULT, 0, 1'b1, saturating_sum(s[1], s[3]));
+    wait_traffic_done();
+    check_edges('{1, 2, 3, 4, 5, 6});
+    expect_slot(0, 0, 2);
+  endtask
+
+  // Wait for a fabric edge in a phase window
+  task automatic wait_phase(int window, output real phase);
+    int polls;
+    polls = 0;
+    do begin
+      @(posedge fabric_clk);
+      phase = ($realtime - pipe_rise_ns) / pipe_period_ns;
+      if (++polls > 1000)
+        fail("no fabric edge in the phase window");
+    end while (phase < phase_low[window] || phase >= phase_low[window] + PHASE_WIDTH);
+  endtask
+
+  // Count the pipe edges from a CLEAR's fabric edge to its execution. Worker
+  // 0 of a single-worker job takes a RESULT at every edge until the CLEAR to
+  // pass 200 lands, and LOOPBACK from then on.
+  task automatic clear_latency(int window, output int latency);
+    real    phase;
+    longint next_edge;
+    int     id;
+    int     first_loopback;
+    slot_command(OP_CLEAR_ALL, 0);
+    seen_passes.delete();
+    wait_bus_idle();
+    wait_phase(window, phase);
+    next_edge = pipe_edge + 1;
+    id = stimulus.bus_post(1'b1, ADDR_SLOT_CMD, {14'd0, OP_CLEAR, 8'd200, 1'b0, 7'd0});
+    for (int i = 0; i < 64; i++)
+      stimulus.offer(JOB_SINGLE, 0, 0, i, 0);
+    expect_response(id, 1'b0);
+    wait_traffic_done();
+    wait_command_done();
+    if (seen_passes.size() != 64)
+      fail($sformatf("%0d probe dispositions recorded", seen_passes.size()));
+    first_loopback = -1;
+    foreach (seen_passes[i]) begin
+      if (seen_passes[i].take_edge != next_edge + i)
+        fail("probe passes not taken back to back");
+      if (first_loopback < 0 && seen_passes[i].disp == DISP_LOOPBACK)
+        first_loopback = i;
+      if (seen_passes[i].disp != (first_loopback < 0 ? DISP_RESULT : DISP_LOOPBACK))
+        fail($sformatf("probe pass %0d got disposition %0d", i, seen_passes[i].disp));
+    end
+    if (first_loopback < 1)
+      fail($sformatf("the probe CLEAR landed %s its passes", first_loopback < 0 ? "after" : "before"));
+    expect_slot(0, 0, 200);
+    latency = first_loopback + 1;
+    note($sformatf("a CLEAR written from a fabric edge at phase %0.2f executes %0d pipe edges later",
+                   phase, latency + 1));
+  endtask
+
+  function automatic void add_step(int edge_number, int job, int slot, int worker, int pass);
+    step_t step;
+    step.edge_number = edge_number;
+    step.job = job;
+    step.slot = slot;
+    step.worker = worker;
+    step.pass = pass;
+    sweep_steps.push_back(step);
+  endfunction
+
+  function automatic void allow(int first_edge, int last_edge, disp_t disp [4], bit [3:0] parts [4],
+                                bit [31:0] bitmap, bit [7:0] counter);
+    allowed_t entry;
+    if (first_edge == EDGE_EARLY)
+      entry.name = $sformatf("CLEAR at edge %0d or before", last_edge);
+    else if (last_edge == EDGE_LATE)
+      entry.name = $sformatf("CLEAR at edge %0d or later", first_edge);
+    else if (first_edge == last_edge)
+      entry.name = $sformatf("CLEAR at edge %0d", first_edge);
+    else
+      entry.name = $sformatf("CLEAR at edge %0d or %0d", first_edge, last_edge);
+    entry.first_edge = first_edge;
+    entry.last_edge = last_edge;
+    entry.disp = disp;
+    entry.parts = parts;
+    entry.bitmap = bitmap;
+    entry.counter = counter;
+    allowed.push_back(entry);
+  endfunction
+
+  // Saturating sum of the trial's slices in a set, in the order taken
+  function automatic slice_t sweep_sum(bit [3:0] parts);
+    slice_t total;
+    total = '0;
+    for (int k = 0; k < 4; k++)
+      if (parts[k])
+        total = saturating_sum(total, sweep_slices[k]);
+    return total;
+  endfunction
+
+  // Passes, CLEAR and allowed outcomes of a swept case. A CLEAR executing
+  // at edge e is ordered after the passes taken up to edge e-2 and before
+  // those taken from e-1 on.
+  function automatic void define_sweep(int kind);
+    sweep_steps.delete();
+    allowed.delete();
+    case (kind)
+      0: begin
+        sweep_name = "repeated pass around a CLEAR";
+        sweep_exact = 3;
+        sweep_clear_pass = 0;
+        add_step(1, JOB_PAIR, 0, 0, 0);
+        add_step(2, JOB_PAIR, 0, 0, 0);
+        add_step(3, JOB_PAIR, 0, 0, 0);
+        add_step(4, JOB_PAIR, 0, 1, 0);
+        allow(EDGE_EARLY, 2, '{DISP_ABSORB, DISP_PASS, DISP_PASS, DISP_RESULT},
+              '{4'b0001, 4'b0010, 4'b0100, 4'b1001}, 0, 1);
+        allow(3, 3, '{DISP_ABSORB, DISP_ABSORB, DISP_PASS, DISP_RESULT},
+              '{4'b0001, 4'b0010, 4'b0100, 4'b1010}, 0, 1);
+        allow(4, 4, '{DISP_ABSORB, DISP_PASS, DISP_ABSORB, DISP_RESULT},
+              '{4'b0001, 4'b0010, 4'b0100, 4'b1100}, 0, 1);
+        allow(5, 5, '{DISP_ABSORB, DISP_PASS, DISP_PASS, DISP_ABSORB}, '{4'b0001, 4'b0010, 4'b0100, 4'b1000}, 32'h2, 0);
+        allow(6, EDGE_LATE, '{DISP_ABSORB, DISP_PASS, DISP_PASS, DISP_RESULT},
+              '{4'b0001, 4'b0010, 4'b0100, 4'b1001}, 0, 0);
+      end
+      1: begin
+        // A LOOPBACK at edge 0 tells a CLEAR at edge 2 from an earlier one
+        sweep_name = "CLEAR to the next pass number";
+        sweep_exact = 2;
+        sweep_clear_pass = 1;
+        add_step(0, JOB_SINGLE, 0, 0, 1);
+        add_step(1, JOB_SINGLE, 0, 0, 0);
+        add_step(2, JOB_SINGLE, 0, 0, 1);
+        allow(EDGE_EARLY, 1, '{DISP_RESULT, DISP_PASS, DISP_PASS, DISP_PASS}, '{4'b0001, 4'b0010, 4'b0100, 4'b0000}, 0, 2);
+        allow(2, 2, '{DISP_LOOPBACK, DISP_PASS, DISP_RESULT, DISP_PASS}, '{4'b0001, 4'b0010, 4'b0100, 4'b0000}, 0, 2);
+        allow(3, 3, '{DISP_LOOPBACK, DISP_RESULT, DISP_RESULT, DISP_PASS}, '{4'b0001, 4'b0010, 4'b0100, 4'b0000}, 0, 2);
+        allow(4, EDGE_LATE, '{DISP_LOOPBACK, DISP_RESULT, DISP_RESULT, DISP_PASS}, '{4'b0001, 4'b0010, 4'b0100, 4'b0000}, 0, 1);
+      end
+      2: begin
+        // The pass to slot 1 commutes with the CLEAR of slot 0, so edges 3
+        // and 4 give one outcome
+        sweep_name = "CLEAR beside a pass to another slot";
+        sweep_exact = 3;
+        sweep_clear_pass = 2;
+        add_step(1, JOB_SINGLE, 0, 0, 0);
+        add_step(2, JOB_SINGLE, 1, 0, 0);
+        add_step(3, JOB_SINGLE, 0, 0, 2);
+        allow(EDGE_EARLY, 2, '{DISP_PASS, DISP_RESULT, DISP_RESULT, DISP_PASS}, '{4'b0001, 4'b0010, 4'b0100, 4'b0000}, 0, 3);
+        allow(3, 4, '{DISP_RESULT, DISP_RESULT, DISP_RESULT, DISP_PASS}, '{4'b0001, 4'b0010, 4'b0100, 4'b0000}, 0, 3);
+        allow(5, EDGE_LATE, '{DISP_RESULT, DISP_RESULT, DISP_LOOPBACK, DISP_PASS}, '{4'b0001, 4'b0010, 4'b0100, 4'b0000}, 0, 2);
+      end
+      default: begin
+        sweep_name = "zero operand after a CLEAR";
+        sweep_exact = 3;
+        sweep_clear_pass = 0;
+        add_step(1, JOB_PAIR, 0, 0, 0);
+        add_step(2, JOB_PAIR, 0, 0, 0);
+        add_step(3, JOB_PAIR, 0, 1, 0);
+        allow(EDGE_EARLY, 2, '{DISP_ABSORB, DISP_PASS, DISP_RESULT, DISP_PASS},
+              '{4'b0001, 4'b0010, 4'b0101, 4'b0000}, 0, 1);
+        allow(3, 3, '{DISP_ABSORB, DISP_ABSORB, DISP_RESULT, DISP_PASS},
+              '{4'b0001, 4'b0010, 4'b0110, 4'b0000}, 0, 1);
+        allow(4, 4, '{DISP_ABSORB, DISP_PASS, DISP_ABSORB, DISP_PASS}, '{4'b0001, 4'b0010, 4'b0100, 4'b0000}, 32'h2, 0);
+        allow(5, EDGE_LATE, '{DISP_ABSORB, DISP_PASS, DISP_RESULT, DISP_PASS},
+              '{4'b0001, 4'b0010, 4'b0101, 4'b0000}, 0, 0);
+      end
+    endcase
+  endfunction
+
+  // One trial of a swept case. The CLEAR's write leaves at a fabric edge in
+  // the phase window, and the passes follow at the offset that puts the
+  // CLEAR at the target edge by the latency measured for that window.
+  task automatic sweep_trial(int kind, int window, int target, int latency, output int outcome);
+    real       phase;
+    longint    next_edge;
+    int        offset;
+    int        id;
+    bit [31:0] bitmap;
+    bit [7:0]  counter;
+    foreach (sweep_slices[k])
+      sweep_slices[k] = stimulus.slice();
+    define_sweep(kind);
+    offset = latency - target + sweep_steps[0].edge_number;
+    if (offset < 0)
+      fail($sformatf("%s: the CLEAR executes too soon for edge %0d to be reached", sweep_name, target));
+
+    // every slot at counter 0 with an empty bitmap
+    slot_command(OP_CLEAR_ALL, 0);
+    seen_passes.delete();
+    wait_bus_idle();
+    wait_phase(window, phase);
+    next_edge = pipe_edge + 1;
+    id = stimulus.bus_post(1'b1, ADDR_SLOT_CMD, {14'd0, OP_CLEAR, 8'(sweep_clear_pass), 1'b0, 7'd0});
+    foreach (sweep_steps[i]) begin
+      int gap;
+      if (i == 0)
+        gap = offset;
+      else
+        gap = sweep_steps[i].edge_number - sweep_steps[i - 1].edge_number - 1;
+      stimulus.offer_slice(sweep_steps[i].job, sweep_steps[i].slot, sweep_steps[i].worker, sweep_steps[i].pass,
+                           sweep_slices[i], -1, gap);
+    end
+    expect_response(id, 1'b0);
+    wait_traffic_done();
+    wait_command_done();
+    slot_read(0, bitmap, counter);
+
+    // the passes were taken where the offset puts them
+    if (seen_passes.size() != sweep_steps.size())
+      fail($sformatf("%s: %0d dispositions recorded for %0d passes", sweep_name, seen_passes.size(), sweep_steps.size()));
+    foreach (sweep_steps[i])
+      if (seen_passes[i].take_edge != next_edge + offset + sweep_steps[i].edge_number - sweep_steps[0].edge_number)
+        fail($sformatf("%s: pass at edge %0d taken %0d pipe edges off", sweep_name, sweep_steps[i].edge_number,
+                       seen_passes[i].take_edge - (next_edge + offset + sweep_steps[i].edge_number - sweep_steps[0].edge_number)));
+
+    // the outcome is one of the allowed ones, and the only one left open
+    outcome = -1;
+    foreach (allowed[a]) begin
+      bit same;
+      same = (allowed[a].bitmap == bitmap && allowed[a].counter == counter);
+      foreach (seen_passes[i])
+        if (seen_passes[i].disp != allowed[a].disp[i] || seen_passes[i].out != sweep_sum(allowed[a].parts[i]))
+          same = 1'b0;
+      if (same && outcome < 0)
+        outcome = a;
+    end
+    if (outcome < 0)
+      fail($sformatf("%s: offset %0d gave an outcome that no CLEAR edge allows", sweep_name, offset));
+    if (scoreboard.open_outcomes() != 1)
+      fail($sformatf("%s: %0d outcomes still open after the READ", sweep_name, scoreboard.open_outcomes()));
+    note($sformatf("%s: phase %0.2f, offset %0d, aimed at edge %0d: %s", sweep_name, phase, offset, target,
+                   allowed[outcome].name));
+  endtask
+
+  // Sweep the CLEAR over every edge around a case, in both phase windows
+  task automatic sweep_clear(int kind, int latency [2]);
+    int     hits [$];
+    int     low;
+    int     high;
+    int     outcome;
+    int     exact;
+    string  text;
+    define_sweep(kind);
+    low = allowed[0].last_edge - 2;
+    high = allowed[allowed.size() - 1].first_edge + 2;
+    foreach (allowed[a])
+      hits.push_back(0);
+    note($sformatf("%s: CLEAR swept from edge %0d to %0d", sweep_name, low, high));
+    for (int window = 0; window < 2; window++)
+      for (int target = low; target <= high; target++) begin
+        sweep_trial(kind, window, target, latency[window], outcome);
+        hits[outcome]++;
+      end
+
+    // report the counts; the exact meeting and both sides must have occurred
+    define_sweep(kind);
+    exact = -1;
+    text = "";
+    foreach (allowed[a]) begin
+      if (allowed[a].first_edge <= sweep_exact && sweep_exact <= allowed[a].last_edge)
+        exact = a;
+      if (a > 0)
+        text = {text, ", "};
+      text = {text, $sformatf("%s %0d", allowed[a].name, hits[a])};
+    end
+    note($sformatf("%s outcomes over %0d offsets: %s", sweep_name, 2 * (high - low + 1), text));
+    if (hits[exact] == 0)
+      fail($sformatf("%s: no offset put the CLEAR at edge %0d", sweep_name, sweep_exact));
+    if (hits[0] == 0 || hits[allowed.size() - 1] == 0)
+      fail($sformatf("%s: the sweep did not reach both sides of the meeting", sweep_name));
+  endtask
+
+  task automatic test_model();
+    int latency [2];
+    set_mask(JOB_PAIR, 32'h0000_0003);
+    set_mask(JOB_SINGLE, 32'h0000_0001);
+    set_mask(JOB_OLD, 32'h0000_0003);
+    set_mask(JOB_NEW, 32'h0000_0007);
+    wait_config_done();
+    enable_engine();
+    recording = 1'b1;
+
+    model_fixed_cases();
+
+    // measure the CLEAR's crossing, then sweep it against each case
+    for (int window = 0; window < 2; window++)
+      clear_latency(window, latency[window]);
+    for (int kind = 0; kind < 4; kind++)
+      sweep_clear(kind, latency);
+
+    recording = 1'b0;
+    check_counters_settled();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Watchdog and main sequence
 
   initial begin
@@ -2423,6 +2876,8 @@ module ina_engine_tb;
     cfg_outstanding = 1'b0;
     errors_seen = 0;
     reads_checked = 0;
+    recording = 1'b0;
+    pipe_rise_ns = 0.0;
     plan_absorbs = 0;
     plan_results = 0;
 
@@ -2448,6 +2903,7 @@ module ina_engine_tb;
       "reset_fabric": test_reset_fabric();
       "enable":       test_enable();
       "random":       test_random();
+      "model":        test_model();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_traffic_done();
