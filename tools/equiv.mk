@@ -8,10 +8,10 @@ EQUIV_ENV = GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' THREADS='$(THREADS)' \
 # Tap and filler cells have no function and no timing view
 EQUIV_IGNORED_CELLS ?= TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
-# The last netlist of each level's flow: the routed partition, the placed top
+# The last netlist of each level's flow, both routed
 # These are named from BUILD, since this file is read before the flow's.
 LANE_EQUIV_NETLIST ?= $(BUILD)/ina_lane/6_final.v
-ENGINE_EQUIV_NETLIST ?= $(BUILD)/ina_engine/5_place.v
+ENGINE_EQUIV_NETLIST ?= $(BUILD)/ina_engine/6_final.v
 
 # Settings by level
 LANE_EQUIV_ENV = \
@@ -53,8 +53,8 @@ $(BUILD)/ina_lane/5_place.v $(BUILD)/ina_engine/5_place.v: %/5_place.v: %/5_plac
 		echo "equiv: FAIL, $@ is missing or older than $<, so the placement must write it"; exit 1; \
 	fi
 
-# The same for the routed partition
-$(BUILD)/ina_lane/6_final.v: $(BUILD)/ina_lane/6_final.odb
+# The same for the routed levels
+$(BUILD)/ina_lane/6_final.v $(BUILD)/ina_engine/6_final.v: %/6_final.v: %/6_final.odb
 	@if [ ! -f $@ ] || [ $< -nt $@ ]; then \
 		echo "equiv: FAIL, $@ is missing or older than $<, so the routing must write it"; exit 1; \
 	fi
