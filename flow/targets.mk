@@ -4,7 +4,7 @@ XCHECK_DIR = $(BUILD)/xcheck
 
 # Later stages give the routed DEF here
 LANE_TARGETS_DEF ?= $(LANE)/6_final.def
-ENGINE_TARGETS_DEF ?= $(ENGINE)/5_place.def
+ENGINE_TARGETS_DEF ?= $(ENGINE)/6_final.def
 
 # Check both levels, so that a failure of the first still shows the second.
 # The engine is also counted flat, with every partition expanded.

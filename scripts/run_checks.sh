@@ -42,10 +42,11 @@ for level in ina_lane ina_engine; do
 done
 
 step lane-flow make lane-final lane-views THREADS="$THREADS"
-step top-flow make top-place THREADS="$THREADS"
+step top-flow make top-route THREADS="$THREADS"
 step lane-equiv make lane-equiv THREADS="$THREADS"
 step top-equiv make top-equiv THREADS="$THREADS"
 signoff_step ina_lane-routed run signoff/ina_lane.toml --only routing,slack --out "$out/ina_lane-routed"
+step top-routed python3 scripts/check_routed.py ina_engine build/ina_engine/reports
 signoff_step ina_lane-early run signoff/ina_lane.toml --early build/ina_lane/5_place.def --out "$out/ina_lane-early"
 signoff_step ina_engine-early run signoff/ina_engine.toml --early build/ina_engine/5_place.def --out "$out/ina_engine-early"
 step floorplan make check-floorplan

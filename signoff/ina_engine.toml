@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/ina_engine/1_synth.v"
-def = "build/ina_engine/5_place.def"
+def = "build/ina_engine/6_final.def"
 
 [[macro]]
 name = "fakeregfile_128x64"
