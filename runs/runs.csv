@@ -8,3 +8,6 @@ engine-place-4,2026-12-21,ina_engine,placement,-9.7,-14.3,19.8,0,,6154.6,"job ma
 lane-route-1,2026-12-21,ina_lane,GDS,8.8,0.0,10.2,0,0,3195.3,"stitched, tree with bounded skew, hold repaired before and after detailed routing; hold buffers 8.83% of cell area"
 lane-route-2,2026-12-21,ina_lane,detailed route,,,,,5,,"trial: minimum input delay of 10 ps on in_slice and 25 ps on ctl_; detailed route left 5 violations and shorts, not kept"
 engine-cts-1,2026-12-21,ina_engine,clock tree,-294.7,-8211.8,5.4,,,,"scripted H-tree on the placed partition views, which carry no partition insertion yet"
+engine-place-5,2026-12-21,ina_engine,placement,-48.7,-1946.4,20.7,0,,6166.0,"routed partition views carry the partition insertion against the top's ideal clock; false path on setup of the chain links"
+engine-grt-1,2026-12-21,ina_engine,global route,-239.7,-7024,0.4,0,,,"setup of the 48 chain links between partitions (scan_out leaves a lock-up latch); refused at the -15 ps gate"
+engine-route-1,2026-12-21,ina_engine,detailed route,-1.5,-1.5,7.6,0,0,7519.2,"H-tree spread 2.1 ps, top skew 21.4 ps, flat skew about 36 ps, insertion 508 ps at SS; global route -29.6 ps under a -32 ps gate"
