@@ -65,7 +65,8 @@ second one.
      - A written-sum register, loaded with the sum as the SRAM latches it,
        feeds the forward from three ahead. The SRAM model returns X on a
        same-edge read of the written address
-     - ``forward`` (distances 1 to 4), pipeline model
+     - ``forward`` (distances 1 to 4), ``model`` (the pipeline model's cases),
+       pipeline model
    * - R7
      - The second half of a 1 KB packet matched both the duplicate rule and
        the ahead rule. With PASS it leaves unfolded and the round waits
@@ -74,7 +75,7 @@ second one.
      - The rules are ordered: mask, behind, ahead, duplicate, then RESULT or
        ABSORB
      - ``rules`` (one-slot packet back to back, empty mask with a pass
-       ahead), protocol model
+       ahead), ``model`` (the protocol model's cases), protocol model
    * - R8
      - With every partition clock stopped a disabled engine neither takes nor
        returns a slice, and synchronizers behind the spine's gate never see a
@@ -129,8 +130,9 @@ second one.
      - Four-phase handshakes, data registers without reset, and a resend of
        the whole configuration after every pipe reset (plan, section
        Crossings)
-     - ``reset_pipe`` and ``reset_fabric`` (configuration write in flight at
-       each reset)
+     - ``reset_pipe`` (28 resets of one or two cycles against the fabric
+       clock) and ``reset_fabric`` (configuration write in flight at each
+       reset)
    * - S2
      - Both halves of a 1 KB packet sent to one slot loop the second half back
        for all but the last worker, so 32 packets take about 95 passes and a
@@ -145,7 +147,8 @@ second one.
      - serious
      - The top's floorplan places taps in every channel row by script before
        any gate or repeater
-     - Tap rule of the early sign-off run on the placed top in CI
+     - Tap rule of the early sign-off run on the placed top and the floorplan
+       check in CI (farthest cell 24.9 um from a tap)
    * - S4
      - Two jobs that use one slot number fold into one sum and bitmap, and the
        slot never completes
@@ -159,4 +162,6 @@ second one.
      - serious
      - The enable registers take a delayed leaf that matches the partition's
        flops, and reach their gate in the rest of the cycle
-     - Flat skew script and gating checks (first full pass); not built yet
+     - Clock tree report of engine-route-1 (skew about 36 ps over the flat
+       design, estimated from the partition views); flat extraction and the
+       gating checks of a whole sign-off run are not run yet
