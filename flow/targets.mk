@@ -25,3 +25,13 @@ check-x:
 	@mkdir -p $(XCHECK_DIR)
 	@test -n '$(XCHECK_SIM)' || { echo "check-x: no simulator command, tools/sim.mk is not included"; exit 1; }
 	@python3 scripts/check_x.py --log $(XCHECK_DIR)/xcheck.log --file-list $(XCHECK_FILES) -- $(XCHECK_SIM)
+
+# Scan shift through every chain of the routed partition
+SCAN_DIR ?= $(BUILD)/scanshift
+SCAN_NETLIST ?= $(LANE)/6_final.v
+
+.PHONY: check-scan
+check-scan:
+	@mkdir -p $(SCAN_DIR)
+	@test -n '$(SCAN_SIM)' || { echo "check-scan: no simulator command, tools/sim.mk is not included"; exit 1; }
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --work $(SCAN_DIR) -- $(SCAN_SIM)
