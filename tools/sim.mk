@@ -11,3 +11,9 @@ SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.
 XCHECK_FILES = tools/xcheck.f
 XCHECK_SIM = $(POPPY) sim -f $(XCHECK_FILES) -v $(SIM_CELL_MODELS) --top ina_xcheck_tb \
 	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
+
+# Scan shift of the routed partition
+# The check writes the source list, with the kit's models and their low-Vt
+# twins joined into one file, so no -v is needed here.
+SCAN_SIM = $(POPPY) sim -f $(SCAN_DIR)/scan_shift.f --top ina_scan_shift_tb \
+	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
