@@ -19,7 +19,9 @@ def pending_rows(path):
 
 
 def listed(rows, level, check):
-    return any(row == "%s:%s" % (level, check) or row.startswith("%s:%s:" % (level, check)) for row in rows)
+    """A sign-off row of this check, or the project's own row for the flow's figure"""
+    own = "routed_%s_%s" % (check, level)
+    return any(row in (own, "%s:%s" % (level, check)) or row.startswith("%s:%s:" % (level, check)) for row in rows)
 
 
 def read_figures(path, pattern):

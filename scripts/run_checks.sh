@@ -52,6 +52,7 @@ signoff_step ina_engine-early run signoff/ina_engine.toml --early build/ina_engi
 step floorplan make check-floorplan
 step targets make check-targets
 step xcheck make check-x
+step scan make check-scan
 
 echo
 if [ "$failed" -gt 0 ]; then
