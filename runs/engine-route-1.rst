@@ -57,8 +57,18 @@ extracted wires closed all but one path.
      - -1.5 ps
      - +7.6 ps
 
-The one failing path runs from ``in_hdr[13]`` to a copy of the slot register
-(``read_slot_q1[21]``) and stands in ``signoff/pending``. The flat skew is an
+The one failing path of the flow's own report runs from ``in_hdr[13]`` to a
+copy of the slot register (``read_slot_q1[21]``). The sign-off command's slack
+check, with its own extraction, passes the same layout in both modes at every
+corner:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 1125 s
+           note: timed by the project's Liberty views as given, not flat: ina_lane
+   figures: period_ns=0.64 setup_slack_ns=0.020104 hold_slack_ns=0.007118
+
+The flow's figure stays in ``signoff/pending`` under the project's own key. The flat skew is an
 estimate from the partition views' shortest and longest insertion, not from a
 flat extraction, which is not run yet. Hold buffers take 8.64% of the top's
 cell area, mostly on the ``in_slice`` paths at FF. The routed netlist is proved
