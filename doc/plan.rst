@@ -560,5 +560,51 @@ Verification
 
 The testbench of the top level (``tb/ina_engine_tb.sv``) is self-checking
 against the reference model in ``model/ina_ref.sv`` and tests the partitions
-where they stand. Its runs are listed in the review table
-(:doc:`design_review`) against the findings that they cover.
+where they stand. It checks every output in every cycle. Where a register
+request meets the pipeline at a time that the crossing decides, the scoreboard
+keeps one copy of the model for each outcome that the interface specification
+allows and drops each copy that an observation contradicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - Sustained traffic of 1 KB packets from 32 workers over many slot pairs
+       and jobs. Prints the throughput and the measured latency
+   * - ``forward``
+     - Passes to one slot at distances 1 to 4, with rounds ending between them
+   * - ``rules``
+     - Every rule and its order, the one-slot packet, an empty mask with a
+       pass ahead, two jobs sharing a slot
+   * - ``saturate``
+     - Sums at and beyond both INT32 limits, pass counter wrap
+   * - ``regs``
+     - Every register, reset values, ERROR cases, wait states, pipelined
+       transfers behind wait states and ERROR responses
+   * - ``meet``
+     - Slot commands and mask writes meeting pipeline updates
+   * - ``reset_pipe``
+     - The pipe reset alone in mid-traffic, while disabled, with a command
+       pending, and 28 short resets against the fabric clock
+   * - ``reset_fabric``
+     - The fabric reset alone in mid-traffic, transfers in the first cycles
+       after it, and reads with the pipe held in reset
+   * - ``enable``
+     - Disable and re-enable in mid-traffic, passes offered while
+       ``in_hdr_ready`` is low
+   * - ``model``
+     - The counterexamples of both models, with a slot CLEAR swept across the
+       edge at which it meets the passes
+   * - ``random``
+     - Random traffic and register requests, two seeds
+
+The review table (:doc:`design_review`) lists the runs against the findings
+that they cover. The project's own checks add a four-state simulation of the
+RTL in which no control output is unknown after reset (``make check-x``), the
+scan shift of every chain of the routed partition (``make check-scan``), the
+floorplan and scan-swap targets (``make check-floorplan``), the SLVT and
+hold-buffer shares (``make check-targets``), and the clock tree report of
+every run of the top.
