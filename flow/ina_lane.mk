@@ -62,8 +62,10 @@ LANE_PNR_ENV = \
 	DONT_USE='*x1p*_ASAP7* *xp*_ASAP7*'
 
 # Settings of the stages after placement, which time two corners in each session
+# HOLD_CELLS are the delay cells that hold repair may use despite DONT_USE.
 LANE_BACKEND_ENV = \
 	CORNERS='ss ff' \
+	HOLD_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' \
 	LIB_FILES_SS='$(SS_LIB_FILES)' \
 	LIB_FILES_FF='$(FF_LIB_FILES)' \
 	CLOCK_LAYERS=M4-M5 \
@@ -76,11 +78,13 @@ LANE_CTS_ENV = \
 	CTS_BUFFERS='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
 	CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
 
+# Seeds 1 and 3 leave a short to VSS at one SRAM pin on M4 on the placement
+# that hold repair with delay cells gives, and seed 2 routes clean.
 LANE_ROUTE_ENV = \
 	HOLD_MARGIN=6 \
 	ROUTED_HOLD_MARGIN=4 \
 	ROUTE_ADJUSTMENT=0.2 \
-	ROUTE_SEED=1 \
+	ROUTE_SEED=2 \
 	PORT_OFFSET_SHARE=0.05 \
 	PORT_OFFSET_LEAST=30 \
 	FILL_CELLS='$(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt:VT=) FILLER_ASAP7_75t_$(vt:VT=))' \

@@ -15,6 +15,8 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
 STREAM = re.compile(r"^scan: chain (\d+) (in|out) ([01x]*)$")
 OUTPUTS = ("Y", "QN", "Q", "H", "L", "CON", "SN")
+# Buffers and the delay cells that hold repair puts in the chains
+BUFFERS = ("BUF", "HB")
 MINIMUM_OVERLAP = 64
 
 
@@ -43,7 +45,7 @@ def traces_to(drivers, net, target):
         if net == target:
             return True
         driver = drivers.get(net)
-        if driver is None or not driver[1].startswith("BUF"):
+        if driver is None or not driver[1].startswith(BUFFERS):
             return False
         net = driver[2].get("A")
     return False
@@ -70,7 +72,7 @@ def trace_chain(drivers, chain):
             net = pins.get("SI")
         elif cell.startswith("DLL"):
             net = pins.get("D")
-        elif cell.startswith("BUF"):
+        elif cell.startswith(BUFFERS):
             net = pins.get("A")
         elif cell.startswith("INV"):
             inversions += 1

@@ -49,8 +49,14 @@ if {[llength $held]} {
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Free the delay cells for hold repair alone
+# The platform's *xp* bar also takes the HB delay cells, which give about twice
+# a buffer's delay for their area. Every other step keeps the bar.
 set cells_before [llength [$block getInsts]]
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 check_placement

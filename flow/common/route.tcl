@@ -36,7 +36,10 @@ if {[llength $held]} {
     set_case_analysis 0 $held
 }
 set cells_before [llength [$block getInsts]]
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 check_placement
@@ -62,7 +65,9 @@ write_spef $spef
 read_spef $spef
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental
 set routed_repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
