@@ -17,3 +17,13 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# SRAM view for power and IR, without the kit's placeholder clock energy
+SRAM_POWER_LIB := $(BUILD)/views/fakeregfile_128x64_power.lib
+
+.PHONY: sram-power-view
+sram-power-view: $(SRAM_POWER_LIB)
+
+$(SRAM_POWER_LIB): $(SRAM_LIB) scripts/sram_power_view.py
+	@mkdir -p $(@D)
+	@python3 scripts/sram_power_view.py $(SRAM_LIB) $@ --clock-pins rclk wclk

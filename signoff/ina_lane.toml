@@ -6,9 +6,13 @@ synth = "build/ina_lane/1_synth.v"
 def = "build/ina_lane/6_final.def"
 gds = "build/ina_lane/6_final.gds"
 
+# The SRAM is timed by the kit's view. Power and IR take a copy made by
+# make sram-power-view without the view's placeholder clock energy, and the
+# limits add the specification's power for each instance.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.v"]
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64_power.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"
