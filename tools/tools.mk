@@ -21,3 +21,6 @@ include tools/equiv.mk
 
 # Simulation: the four-state check of the RTL
 include tools/sim.mk
+
+# Simulation: switching activity of the routed engine for the power check
+include tools/power.mk
