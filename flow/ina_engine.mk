@@ -41,6 +41,8 @@ ENGINE_PNR_ENV = \
 	LIB_FILES='$(SS_LIB_FILES) $(ENGINE_LANE_LIB)' \
 	SDC_FILE='$(ENGINE_SDC)' \
 	SCAN_KEEP_PLAIN='DFFASRHQNx1_*' \
+	SCAN_GROUPS='pipe_clk {16 17 18 19} fabric_clk {20}' \
+	SCAN_NOT_LAST='*_sync.stage1*' \
 	CHANNEL_WIDTH=6.048 \
 	SPINE_WIDTH=50.112 \
 	SPINE_UTILIZATION=55 \
@@ -55,8 +57,10 @@ ENGINE_PNR_ENV = \
 	MAX_WIRE_LENGTH=80
 
 # The stages from the clock tree on time both corners in each session
+# HOLD_CELLS are the delay cells that hold repair may use despite DONT_USE.
 ENGINE_BACKEND_ENV = \
 	CORNERS='ss ff' \
+	HOLD_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' \
 	LIB_FILES_SS='$(SS_LIB_FILES) $(ENGINE_LANE_LIB)' \
 	LIB_FILES_FF='$(FF_LIB_FILES) $(ENGINE_LANE_LIB_FF)' \
 	DELAY_CELLS='$(foreach vt,R L,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(vt) BUFx4_ASAP7_75t_$(vt) BUFx4f_ASAP7_75t_$(vt))' \
@@ -110,7 +114,7 @@ ENGINE_CLOCK_ENV = \
 	SKEW_LIMIT=120 \
 	INSERTION_LIMIT=650 \
 	CLOCK_HOP_LIMIT=150
-ENGINE_BACKEND_TCL := flow/common/read_design.tcl flow/common/read_corners.tcl
+ENGINE_BACKEND_TCL := flow/common/read_design.tcl flow/common/read_corners.tcl flow/common/repair.tcl
 
 # Stamps, which move only when the content of a stage's inputs moves
 $(eval $(call content_stamp,ina_engine_synth,$(ENGINE_RTL) $(ENGINE_INCLUDES) $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LEF) tools/synth.tcl,FOLD_LANES=$(FOLD_LANES) VT=$(VT_TAGS)))
@@ -118,9 +122,12 @@ $(eval $(call content_stamp,ina_engine_scan,$(ENGINE)/1_synth.v flow/common/scan
 $(eval $(call content_stamp,ina_engine_floorplan,$(ENGINE)/2_scan.odb flow/ina_engine/floorplan.tcl $(ENGINE_LANE_LEF) $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 $(eval $(call content_stamp,ina_engine_pdn,$(ENGINE)/3_floorplan.odb flow/ina_engine/pdn.tcl $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 $(eval $(call content_stamp,ina_engine_place,$(ENGINE)/4_pdn.odb flow/ina_engine/place.tcl flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
-$(eval $(call content_stamp,ina_engine_cts,$(ENGINE)/5_place.odb flow/ina_engine/cts.tcl flow/ina_engine/clock_nodes.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_CTS_ENV))))
+$(eval $(call content_stamp,ina_engine_stitch,$(ENGINE)/5_place.odb flow/common/stitch.tcl $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
+$(eval $(call content_stamp,ina_engine_cts,$(ENGINE)/5_1_stitch.odb flow/ina_engine/cts.tcl flow/ina_engine/clock_nodes.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_CTS_ENV))))
 $(eval $(call content_stamp,ina_engine_grt,$(ENGINE)/5_cts.odb flow/ina_engine/grt.tcl flow/ina_engine/clock_nodes.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))))
 $(eval $(call content_stamp,ina_engine_route,$(ENGINE)/6_1_grt.odb flow/ina_engine/route.tcl flow/ina_engine/report.tcl flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))))
+
+$(eval $(call content_stamp,ina_engine_gds,$(ENGINE)/6_final.def $(LANE)/6_final.gds $(ENGINE_LANE_LEF) flow/common/gds.py,$(CELL_GDS) $(CELL_LEFS) $(SRAM_LEF)))
 
 # Each stamp reads the checkpoint before it, so that checkpoint is made first
 $(BUILD)/stamps/ina_engine_synth.sha: $(ENGINE_LANE_LEF)
@@ -128,19 +135,23 @@ $(BUILD)/stamps/ina_engine_scan.sha: $(ENGINE)/1_synth.v
 $(BUILD)/stamps/ina_engine_floorplan.sha: $(ENGINE)/2_scan.odb
 $(BUILD)/stamps/ina_engine_pdn.sha: $(ENGINE)/3_floorplan.odb
 $(BUILD)/stamps/ina_engine_place.sha: $(ENGINE)/4_pdn.odb
-$(BUILD)/stamps/ina_engine_cts.sha: $(ENGINE)/5_place.odb
+$(BUILD)/stamps/ina_engine_stitch.sha: $(ENGINE)/5_place.odb
+$(BUILD)/stamps/ina_engine_cts.sha: $(ENGINE)/5_1_stitch.odb
 $(BUILD)/stamps/ina_engine_grt.sha: $(ENGINE)/5_cts.odb
 $(BUILD)/stamps/ina_engine_route.sha: $(ENGINE)/6_1_grt.odb
+$(BUILD)/stamps/ina_engine_gds.sha: $(ENGINE)/6_final.def $(LANE)/6_final.gds
 
-.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-cts top-grt top-route
+.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-cts top-grt top-route top-gds
 top-synth: $(ENGINE)/1_synth.v
 top-scan: $(ENGINE)/2_scan.odb
 top-floorplan: $(ENGINE)/3_floorplan.odb
 top-pdn: $(ENGINE)/4_pdn.odb
 top-place: $(ENGINE)/5_place.odb
+top-stitch: $(ENGINE)/5_1_stitch.odb
 top-cts: $(ENGINE)/5_cts.odb $(ENGINE)/reports/5_cts_clock.txt
 top-grt: $(ENGINE)/6_1_grt.odb $(ENGINE)/reports/6_1_grt_clock.txt
 top-route: $(ENGINE)/6_final.odb $(ENGINE)/reports/6_final_clock.txt
+top-gds: $(ENGINE)/6_final.gds
 
 # Synthesis, with the partitions as black boxes timed by their view
 $(ENGINE)/1_synth.v: $(BUILD)/stamps/ina_engine_synth.sha
@@ -173,6 +184,11 @@ $(ENGINE)/5_place.odb: $(BUILD)/stamps/ina_engine_place.sha
 		$(DRAW) flow/common/draw.tcl > $(ENGINE)/logs/5_place_draw.log 2>&1 \
 		|| { tail -20 $(ENGINE)/logs/5_place_draw.log; exit 1; }
 	@echo "ina_engine: picture in $(ENGINE)/5_place.png"
+
+# The spine's scan chains, stitched by location
+$(ENGINE)/5_1_stitch.odb: $(BUILD)/stamps/ina_engine_stitch.sha
+	$(call engine_stage,5_1_stitch,flow/common/stitch.tcl)
+	@grep '^stitch: ' $(ENGINE)/logs/5_1_stitch.log | sed 's/^stitch: /ina_engine: /'
 
 # H-tree by script, the spine's and the register clock's trees, and repair
 $(ENGINE)/5_cts.def $(ENGINE)/5_cts.v: $(ENGINE)/5_cts.odb
@@ -208,6 +224,18 @@ $(ENGINE)/6_final.odb: $(BUILD)/stamps/ina_engine_route.sha
 		$(DRAW) flow/common/draw.tcl > $(ENGINE)/logs/6_final_draw.log 2>&1 \
 		|| { tail -20 $(ENGINE)/logs/6_final_draw.log; exit 1; }
 	@echo "ina_engine: picture in $(ENGINE)/6_final.png"
+
+# GDS, merged from the routed DEF, the partition's GDS and the cells' drawings
+$(ENGINE)/6_final.gds: $(BUILD)/stamps/ina_engine_gds.sha
+	@echo "ina_engine: 6_final.gds"
+	@start=$$(date +%s); \
+	env LAYOUT_DEF=$(ENGINE)/6_final.def GDS_FILE=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(ENGINE_LANE_LEF) $(SRAM_LEF)' \
+		CELL_GDS='$(CELL_GDS)' BLOCK_GDS='$(LANE)/6_final.gds' \
+		$(GDS_MERGE) flow/common/gds.py > $(ENGINE)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(ENGINE)/logs/6_gds.log; exit 1; }; \
+	echo "ina_engine: 6_final.gds took $$(( $$(date +%s) - start )) s"
+	@grep '^gds: ' $(ENGINE)/logs/6_gds.log
 
 $(ENGINE)/reports/6_final_clock.txt: $(ENGINE)/6_final.odb scripts/clock_tree_report.tcl
 	$(call engine_clock_report,6_final,extracted,SPEF_SS=$(ENGINE)/6_final_ss.spef SPEF_FF=$(ENGINE)/6_final_ff.spef)

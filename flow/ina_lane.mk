@@ -96,7 +96,7 @@ LANE_VIEWS_CHECKPOINT = $(if $(wildcard $(LANE)/6_final.odb),$(LANE)/6_final.odb
 LANE_VIEWS_ENV = VIEWS_CHECKPOINT=$(LANE_VIEWS_CHECKPOINT) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 LANE_FLOW_TCL := flow/common/read_design.tcl
-LANE_BACKEND_TCL := flow/common/read_design.tcl flow/common/read_corners.tcl flow/common/figures.tcl
+LANE_BACKEND_TCL := flow/common/read_design.tcl flow/common/read_corners.tcl flow/common/figures.tcl flow/common/repair.tcl
 LANE_CTS_STAMP_SETTINGS = $(subst ',,$(LANE_PNR_ENV) $(LANE_BACKEND_ENV) $(LANE_CTS_ENV))
 LANE_ROUTE_STAMP_SETTINGS = $(subst ',,$(LANE_PNR_ENV) $(LANE_BACKEND_ENV) $(LANE_ROUTE_ENV))
 LANE_STAMP_SETTINGS = $(subst ',,$(LANE_PNR_ENV))

@@ -12,3 +12,4 @@ engine-place-5,2026-12-21,ina_engine,placement,-48.7,-1946.4,20.7,0,,6166.0,"rou
 engine-grt-1,2026-12-21,ina_engine,global route,-239.7,-7024,0.4,0,,,"setup of the 48 chain links between partitions (scan_out leaves a lock-up latch); refused at the -15 ps gate"
 engine-route-1,2026-12-21,ina_engine,detailed route,-1.5,-1.5,7.6,0,0,7519.2,"H-tree spread 2.1 ps, top skew 21.4 ps, flat skew about 36 ps, insertion 508 ps at SS; global route -29.6 ps under a -32 ps gate"
 lane-route-3,2026-12-21,ina_lane,GDS,10.7,0.0,9.9,0,0,3072.4,"hold repair may use the HB delay cells, router seed 2; hold buffers 5.26% of cell area"
+lane-route-4,2026-12-21,ina_lane,GDS,17.7,0.0,11.3,0,0,3075.2,"as lane-route-3 with the buffers that hold repair left without a load removed (3); sign-off PASS"

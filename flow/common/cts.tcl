@@ -4,6 +4,7 @@ set checkpoint $::env(RESULTS_DIR)/5_1_stitch.odb
 source [file dirname [info script]]/read_corners.tcl
 source [file dirname [info script]]/read_design.tcl
 source [file dirname [info script]]/figures.tcl
+source [file dirname [info script]]/repair.tcl
 
 set reports $::env(REPORTS_DIR)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -57,6 +58,7 @@ set cells_before [llength [$block getInsts]]
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
+remove_unloaded_buffers
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 check_placement

@@ -50,28 +50,54 @@ for path in cell_gds:
         drawn.setdefault(cell.name, cell)
 print(f"gds: {len(drawn)} drawn cells in {len(cell_gds)} files")
 
-# Replace each macro's abstract by its drawn cell
+# Clear every macro's abstract
+children = [layout.cell(index) for index in top.each_child_cell()]
+abstracts = [cell for cell in children if cell.name in macros]
+for cell in abstracts:
+    cell.clear()
+
+# Read the hardened blocks' own GDS, which fills their cells and the kit cells
+# inside them by name
+# A block's other cells, such as the vias that its DEF defined, take the block's
+# name as a prefix first, because a via of the same name here may differ.
+for path in os.environ.get("BLOCK_GDS", "").split():
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    block_top = block_layout.top_cell()
+    if block_top.name not in macros:
+        fail(f"{path} holds {block_top.name}, which no LEF names")
+    renamed = 0
+    for cell in block_layout.each_cell():
+        if cell.name not in macros:
+            cell.name = f"{block_top.name}_{cell.name}"
+            renamed += 1
+    staged = output + f".{block_top.name}.gds"
+    block_layout.write(staged)
+    layout.read(staged)
+    os.remove(staged)
+    print(f"gds: read {path}, top cell {block_top.name}, {renamed} of its own cells renamed")
+
+# Draw each remaining macro from the kit
 # A macro without a drawing is left empty if GDS_ALLOW_EMPTY names it, such as
 # an SRAM whose kit ships a LEF and a timing view only.
 replaced = 0
+from_blocks = 0
 empty = []
 missing = []
-for index in list(top.each_child_cell()):
-    cell = layout.cell(index)
-    if cell.name not in macros:
-        continue
-    if cell.name in drawn:
-        cell.clear()
+for cell in abstracts:
+    if not cell.is_empty():
+        from_blocks += 1
+    elif cell.name in drawn:
         cell.copy_tree(drawn[cell.name])
         replaced += 1
     elif allow_empty.search(cell.name):
-        cell.clear()
         empty.append(cell.name)
     else:
         missing.append(cell.name)
 if missing:
     fail(f"no drawing of {', '.join(sorted(missing))}")
-print(f"gds: {replaced} cells drawn, {len(empty)} left empty ({', '.join(sorted(empty)) or 'none'})")
+print(f"gds: {replaced} cells drawn from the kit, {from_blocks} from blocks, "
+      f"{len(empty)} left empty ({', '.join(sorted(empty)) or 'none'})")
 
 # Drop cells that nothing places, then write without timestamps so that the
 # same layout always gives the same file

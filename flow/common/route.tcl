@@ -4,6 +4,7 @@ set checkpoint $::env(RESULTS_DIR)/5_2_cts.odb
 source [file dirname [info script]]/read_corners.tcl
 source [file dirname [info script]]/read_design.tcl
 source [file dirname [info script]]/figures.tcl
+source [file dirname [info script]]/repair.tcl
 
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
@@ -40,6 +41,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
+remove_unloaded_buffers
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 check_placement
@@ -68,6 +70,7 @@ global_route -start_incremental
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
+remove_unloaded_buffers
 detailed_placement
 global_route -end_incremental
 set routed_repair_cells [expr {[llength [$block getInsts]] - $cells_before}]

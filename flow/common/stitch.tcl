@@ -57,50 +57,121 @@ if {$chains == 0} {
     error "stitch: the design has no scan_in ports"
 }
 
-# Collect the scan flops
+# Group the chains by clock
+# SCAN_GROUPS pairs each clock port with the chains that its flops fill. Chains
+# that it leaves out pass through hardened partitions and are wired already.
+# Without it, every chain takes flops of any clock.
+if {[info exists ::env(SCAN_GROUPS)]} {
+    set groups $::env(SCAN_GROUPS)
+} else {
+    set all_chains {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend all_chains $chain
+    }
+    set groups [list * $all_chains]
+}
+set stitched_chains {}
+dict for {clock group_chains} $groups {
+    foreach chain $group_chains {
+        if {$chain < 0 || $chain >= $chains || $chain in $stitched_chains} {
+            error "stitch: chain $chain of clock $clock is not a free scan port"
+        }
+        lappend stitched_chains $chain
+    }
+}
+
+# Trace a flop's clock pin back through buffers and clock gates to its port
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                return [$port getName]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set next [$driver findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$driver findITerm A]
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net [$next getNet]
+    }
+    error "stitch: the clock of [$inst getName] reaches no input port"
+}
+
+# Collect the scan flops of each group
 # A flop whose name matches SCAN_NOT_LAST (the first stage of a synchronizer)
 # must not end a chain, because the lock-up latch would then sample it.
 set not_last [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : {}}]
-set flops {}
+set group_flops [dict create]
+dict for {clock group_chains} $groups {
+    dict set group_flops $clock {}
+}
+set count 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops [list {*}[center $inst] $inst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [expr {[dict exists $groups *] ? "*" : [clock_port $inst]}]
+    if {![dict exists $groups $clock]} {
+        error "stitch: [$inst getName] is clocked by $clock, which has no chain"
+    }
+    dict lappend group_flops $clock [list {*}[center $inst] $inst]
+    incr count
+}
+dict for {clock group_chains} $groups {
+    set found [llength [dict get $group_flops $clock]]
+    puts "stitch: $found scan flops on clock $clock for chains [join $group_chains {, }]"
+    if {$found < [llength $group_chains]} {
+        error "stitch: $found scan flops on clock $clock for [llength $group_chains] chains"
     }
 }
-set count [llength $flops]
-if {$count < $chains} {
-    error "stitch: $count scan flops for $chains chains"
-}
 
-# Cut the flops into one horizontal band a chain, by equal counts
+# Cut each group's flops into one horizontal band a chain, by equal counts
 # Each band is walked in passes about 20 rows high, east and back west, an even
 # number of them, so that every chain starts and ends at the west edge where
-# its ports are.
-set flops [lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+# its ports are. The bands go to the group's chains in the order of their ports
+# from south to north.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set bands {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set band [lrange $flops $first $last]
-    set height [expr {[lindex $band end 1] - [lindex $band 0 1]}]
-    set passes [expr {2 * max(1, round(double($height) / (20 * $row_height)))}]
-    set order {}
-    for {set pass 0} {$pass < $passes} {incr pass} {
-        set slice [lrange $band [expr {$pass * [llength $band] / $passes}] \
-            [expr {($pass + 1) * [llength $band] / $passes - 1}]]
-        set direction [expr {$pass % 2 ? "-decreasing" : "-increasing"}]
-        lappend order {*}[lmap flop [lsort -integer -index 0 $direction $slice] { lindex $flop 2 }]
-    }
-    lappend bands $order
-}
-
-# Give the bands to the chains in the order of their ports from south to north
 set ports {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    lappend ports [list $chain [lindex [port_center "scan_in\[$chain\]"] 1]]
+set bands {}
+dict for {clock group_chains} $groups {
+    set flops [lsort -integer -index 1 [lsort -integer -index 0 [dict get $group_flops $clock]]]
+    set total [llength $flops]
+    set group_ports {}
+    foreach chain $group_chains {
+        lappend group_ports [list $chain [lindex [port_center "scan_in\[$chain\]"] 1]]
+    }
+    set group_ports [lsort -integer -index 1 $group_ports]
+    set group_count [llength $group_chains]
+    for {set index 0} {$index < $group_count} {incr index} {
+        set first [expr {$index * $total / $group_count}]
+        set last [expr {($index + 1) * $total / $group_count - 1}]
+        set band [lrange $flops $first $last]
+        set height [expr {[lindex $band end 1] - [lindex $band 0 1]}]
+        set passes [expr {2 * max(1, round(double($height) / (20 * $row_height)))}]
+        set order {}
+        for {set pass 0} {$pass < $passes} {incr pass} {
+            set slice [lrange $band [expr {$pass * [llength $band] / $passes}] \
+                [expr {($pass + 1) * [llength $band] / $passes - 1}]]
+            set direction [expr {$pass % 2 ? "-decreasing" : "-increasing"}]
+            lappend order {*}[lmap flop [lsort -integer -index 0 $direction $slice] { lindex $flop 2 }]
+        }
+        lappend bands $order
+        lappend ports [list {*}[lindex $group_ports $index] $clock]
+    }
 }
-set ports [lsort -integer -index 1 $ports]
 
 # Keep a synchronizer's first stage off the end of a chain
 proc matches_any {name patterns} {
@@ -111,7 +182,7 @@ proc matches_any {name patterns} {
     }
     return 0
 }
-for {set index 0} {$index < $chains} {incr index} {
+for {set index 0} {$index < [llength $bands]} {incr index} {
     set order [lindex $bands $index]
     set end [expr {[llength $order] - 1}]
     while {$end >= 0 && [matches_any [[lindex $order $end] getName] $not_last]} {
@@ -241,9 +312,9 @@ proc chain_load {net} {
     return [lindex $found 0]
 }
 set stitched {}
-set counts {}
+set counts [dict create]
 foreach entry $ports {
-    lassign $entry chain
+    lassign $entry chain position clock
     set inst [[chain_load [[$block findBTerm "scan_in\[$chain\]"] getNet]] getInst]
     set from [center $inst]
     set net [[$inst findITerm Y] getNet]
@@ -273,18 +344,21 @@ foreach entry $ports {
     if {[[[$out_buffer findITerm Y] getNet] getName] ne [[[$block findBTerm "scan_out\[$chain\]"] getNet] getName]} {
         error "stitch: chain $chain does not reach scan_out\[$chain\]"
     }
-    lappend counts $flops_seen
+    dict lappend counts $clock $flops_seen
     puts [format "stitch: chain %d has %d flops and %.0f um of links" $chain $flops_seen [expr {double($length) / $dbu}]]
 }
 if {[dict size $stitched] != $count} {
     error "stitch: [dict size $stitched] of $count scan flops are on a chain"
 }
-set shortest [tcl::mathfunc::min {*}$counts]
-set longest [tcl::mathfunc::max {*}$counts]
-if {$longest - $shortest > 1} {
-    error "stitch: the chains hold $shortest to $longest flops"
+dict for {clock group_counts} $counts {
+    set shortest [tcl::mathfunc::min {*}$group_counts]
+    set longest [tcl::mathfunc::max {*}$group_counts]
+    if {$longest - $shortest > 1} {
+        error "stitch: the chains of clock $clock hold $shortest to $longest flops"
+    }
+    puts "stitch: [llength $group_counts] chains of $shortest to $longest flops on clock $clock"
 }
-puts "stitch: $count flops on $chains chains of $shortest to $longest flops"
+puts "stitch: $count flops on [llength $ports] chains"
 
 # Report the shift enable's tree
 set enable_loads 0

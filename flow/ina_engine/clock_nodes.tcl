@@ -96,11 +96,13 @@ proc output_net {inst} {
     [output_iterm $inst] getNet
 }
 
-# Make a buffer at a point, fed from a net, with a net of its own name on its output
+# Make a buffer at a point, fed from a net, with a net named after it on its output
+# The net's name must differ from the cell's, since a netlist reader refuses a wire
+# and a cell of one name.
 proc add_buffer {name master x y input_net} {
     global block db
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     $net setSigType CLOCK
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {

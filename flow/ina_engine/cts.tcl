@@ -1,9 +1,10 @@
 # Top clock tree
 
-set checkpoint $::env(RESULTS_DIR)/5_place.odb
+set checkpoint $::env(RESULTS_DIR)/5_1_stitch.odb
 source [file dirname [info script]]/../common/read_corners.tcl
 source [file dirname [info script]]/../common/read_design.tcl
 source [file dirname [info script]]/clock_nodes.tcl
+source [file dirname [info script]]/../common/repair.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -314,7 +315,14 @@ estimate_parasitics -placement
 # partitions run some 300 um and the repair otherwise stops short of them.
 set_opt_config -close_reachable 1 -wide_late_nets 1 -area_per_period $::env(AREA_PER_PERIOD)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Free the delay cells for hold repair alone
+# The platform's *xp* bar also takes the HB delay cells, which give about twice
+# a buffer's delay for their area. Every other step keeps the bar.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+remove_unloaded_buffers
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 set checkpoint $::env(RESULTS_DIR)/5_cts.odb
 source [file dirname [info script]]/../common/read_corners.tcl
 source [file dirname [info script]]/../common/read_design.tcl
+source [file dirname [info script]]/../common/repair.tcl
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -57,7 +58,10 @@ set_case_analysis 0 $held
 set_opt_config -close_reachable 1 -wide_late_nets 1 -area_per_period $::env(AREA_PER_PERIOD)
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+remove_unloaded_buffers
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 check_placement
