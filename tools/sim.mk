@@ -17,3 +17,8 @@ XCHECK_SIM = $(POPPY) sim -f $(XCHECK_FILES) -v $(SIM_CELL_MODELS) --top ina_xch
 # twins joined into one file, so no -v is needed here.
 SCAN_SIM = $(POPPY) sim -f $(SCAN_DIR)/scan_shift.f --top ina_scan_shift_tb \
 	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
+
+# Scan shift of the routed top, on at most four threads
+SCAN_TOP_THREADS = $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+SCAN_TOP_SIM = $(POPPY) sim -f $(SCAN_TOP_DIR)/scan_shift.f --top ina_scan_shift_top_tb \
+	--timescale 1ns/1ps -nospecify --threads $(SCAN_TOP_THREADS) --seed $(SIM_SEED)
