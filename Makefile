@@ -14,6 +14,7 @@ include flow/ina_lane.mk
 include flow/ina_engine.mk
 include flow/checks.mk
 include flow/targets.mk
+include flow/flat.mk
 include flow/power.mk
 include model/model.mk
 

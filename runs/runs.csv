@@ -13,3 +13,6 @@ engine-grt-1,2026-12-21,ina_engine,global route,-239.7,-7024,0.4,0,,,"setup of t
 engine-route-1,2026-12-21,ina_engine,detailed route,-1.5,-1.5,7.6,0,0,7519.2,"H-tree spread 2.1 ps, top skew 21.4 ps, flat skew about 36 ps, insertion 508 ps at SS; global route -29.6 ps under a -32 ps gate"
 lane-route-3,2026-12-21,ina_lane,GDS,10.7,0.0,9.9,0,0,3072.4,"hold repair may use the HB delay cells, router seed 2; hold buffers 5.26% of cell area"
 lane-route-4,2026-12-21,ina_lane,GDS,17.7,0.0,11.3,0,0,3075.2,"as lane-route-3 with the buffers that hold repair left without a load removed (3); sign-off PASS"
+engine-route-2,2026-12-21,ina_engine,GDS,9.9,0.0,3.9,0,0,7314.5,"spine chains stitched (16-20), HB delay cells for hold, H-tree nets renamed; tap spread 10.2 ps, skew 33.5 ps, insertion 519 ps at SS; hold buffers 3.57%"
+flat-timing-1,2026-12-21,ina_engine,flat timing,-11.2,-21.9,-9.6,,,,"engine-route-1 with lane-route-1 timed flat: port paths miss against the mean over every register (setup at SS func, hold at FF func); skew 29.7 ps, insertion 520.3 ps at SS"
+flat-timing-2,2026-12-21,ina_engine,flat timing,6.2,0.0,-35.8,,,,"engine-route-2 with lane-route-4 timed flat: func passes at SS and FF; shift hold misses from scan_in[20] (buffer removed by repair, hold cut in func); skew 39.9 ps, insertion 329.5 ps at FF"
