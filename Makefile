@@ -18,7 +18,7 @@ include flow/flat.mk
 include flow/power.mk
 include model/model.mk
 
-.PHONY: all place test clean
+.PHONY: all place test signoff clean
 
 all: place
 
@@ -30,6 +30,11 @@ SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 test:
 	SIGNOFF_FUNCTION=$(SIGNOFF_FUNCTION) THREADS=$(THREADS) bash scripts/run_checks.sh
+
+# Every level rebuilt to GDS, the sign-off command on each, whole, and the
+# project's own checks. SIGNOFF_ARGS passes options such as --record.
+signoff:
+	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' THREADS=$(THREADS) bash scripts/run_signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*
