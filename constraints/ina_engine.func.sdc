@@ -93,7 +93,11 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$fabric_outside -max 1000 [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[20]}]
 # With scan_en low the chains carry no data, and the shift mode times them at the scan clock.
-set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+# The spine's own chains keep hold, because only this mode's repair pads the short paths from
+# their scan inputs to the first flop, which the shift mode needs.
+set_false_path -setup -from [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
 # The last register of each chain toggles with functional data that the tester ignores here.
 set_false_path -to [get_ports {scan_out[*]}]
 # Each partition drives scan_out through an AND with scan_en, held low here, so the chain

@@ -304,6 +304,11 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $kept]
 set_dont_touch [get_nets [lmap name $kept {[output_net [$block findInst $name]] getName}]]
 
+# Keep the scan inputs' port buffers
+# Repair removed the buffer of scan_in[20], whose setup the functional constraints cut, and the
+# port then met a flop with no buffer and no hold margin in shift mode.
+set_dont_touch [get_cells scan_in_*_buf]
+
 # Count the port budgets from the mean arrival at the registers
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
