@@ -68,6 +68,10 @@ ENGINE_BACKEND_ENV = \
 	SETUP_MARGIN=10 \
 	HOLD_MARGIN=0
 
+# The spine's tap is matched to the partition pins within this many ps, after the tree is built
+# and again on the extracted wires
+ENGINE_TAP_TOLERANCE := 3
+
 # H-tree, spine branch and leaves
 # The spine's registers and the registers far from it are delayed to the partitions' own
 # registers, whose insertion comes from the partition's views. Delay chains are of LVT cells,
@@ -86,7 +90,7 @@ ENGINE_CTS_ENV = \
 	TRUNK_LAYER=M7 \
 	HTREE_LAYER=M6 \
 	HTREE_LENGTH_MATCH=2 \
-	TAP_TOLERANCE=3 \
+	TAP_TOLERANCE=$(ENGINE_TAP_TOLERANCE) \
 	LEAF_TOLERANCE=8 \
 	MATCH_SAMPLE=200 \
 	CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
@@ -98,6 +102,8 @@ ENGINE_CTS_ENV = \
 # within these gates. The setup gate is 5% of the period, the margin that placement is held
 # to, since detailed routing and its repair on extracted wires have gained 20 to 40 ps.
 ENGINE_ROUTE_ENV = \
+	TAP_TOLERANCE=$(ENGINE_TAP_TOLERANCE) \
+	TAP_TRIM_CELLS='$(foreach size,2 3 4 4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)' \
 	ROUTE_HOLD_MARGIN=-0.1 \
 	ROUTED_HOLD_MARGIN=2 \
 	ROUTE_SETUP_GATE=32 \

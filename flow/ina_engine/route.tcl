@@ -3,6 +3,7 @@
 set checkpoint $::env(RESULTS_DIR)/6_1_grt.odb
 source [file dirname [info script]]/../common/read_corners.tcl
 source [file dirname [info script]]/../common/read_design.tcl
+source [file dirname [info script]]/clock_nodes.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -27,6 +28,83 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $:
 # than on the global routes, so hold is mended once more where the wires are known.
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -route_args [list -or_seed $::env(ROUTE_SEED)]
+
+# Trim the spine's tap on the extracted wires
+# The folded spine branch runs through the crowded spine, and its detailed route came out some
+# 10 ps slower than its global route, while the partition pins came out faster. The tap and the
+# gate's stand-in take the buffer size that brings the tap closest to the partition pins at both
+# corners. A resized cell moves to the nearest legal place, every other cell stays locked, and
+# only the resized cells' nets are routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set pin_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend pin_pins [$inst getName]/pipe_clk
+    }
+}
+set pin_targets [reach $pin_pins]
+set tap_pin [iterm_name [output_iterm [$block findInst spine_tap]]]
+set reached [reach [list $tap_pin]]
+puts [format "route: spine tap at %.1f ps (ss) and %.1f ps (ff), partition pins at %.1f ps and %.1f ps" {*}$reached {*}$pin_targets]
+global_route -start_incremental
+set resized {}
+foreach name {spine_tap spine_copy_gate} {
+    if {abs([lindex $pin_targets 0] - [lindex $reached 0]) <= $::env(TAP_TOLERANCE)} {
+        break
+    }
+    set cell [$block findInst $name]
+    set kept [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    set original [[$cell getMaster] getName]
+    set best {}
+    foreach master [concat $original $::env(TAP_TRIM_CELLS)] {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        set trial [reach [list $tap_pin]]
+        set miss [expr {abs([lindex $pin_targets 0] - [lindex $trial 0]) + abs([lindex $pin_targets 1] - [lindex $trial 1])}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $master $trial]
+        }
+    }
+    $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    $cell setDoNotTouch $kept
+    set reached [lindex $best 2]
+    if {[lindex $best 1] ne $original} {
+        lappend resized $cell
+    }
+    puts [format "route: %s from %s to %s, spine tap at %.1f ps (ss) and %.1f ps (ff)" $name $original [lindex $best 1] {*}$reached]
+}
+if {[llength $resized]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set statuses [lmap cell $resized {$cell getPlacementStatus}]
+    foreach cell $resized {
+        $cell setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach cell $resized status $statuses {
+        $cell setPlacementStatus $status
+    }
+    foreach cell $resized {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+global_route -end_incremental
+if {[llength $resized]} {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $::env(ROUTE_SEED) -verbose 1
+}
 
 # Count what the router left
 file delete $reports/6_route_drc.rpt
