@@ -37,40 +37,94 @@ modes = ["func"]
 input_ns = [0.0, 0.230]
 output_ns = [0.0, 0.225]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each of the spine's scan chains ends in a lock-up latch, transparent while the clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells SEQ from NONSEQ, and the register slave treats both alike, since every transfer is a single word"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout"
 
-# Supply bumps of the assumed bump grid (the plan, section Power): a 16 um
-# pad on every M9 strap, VDD a quarter of the height up and VSS three
-# quarters up, each fed at three points along its strap under the pad
+# Supply bumps of the assumed bump grid (the plan, section Power): 16 um pads
+# every 21.6 um along the engine in two rows, a quarter and three quarters of
+# the height up, VDD and VSS alternating along each row and from row to row.
+# Each pad feeds the M9 straps of its net under it at four points.
 [power]
 sources.VDD = [
-    ["M9", 32.4, 20.73], ["M9", 32.4, 26.73], ["M9", 32.4, 32.73], ["M9", 75.6, 20.73], ["M9", 75.6, 26.73], ["M9", 75.6, 32.73],
-    ["M9", 118.8, 20.73], ["M9", 118.8, 26.73], ["M9", 118.8, 32.73], ["M9", 162.0, 20.73], ["M9", 162.0, 26.73], ["M9", 162.0, 32.73],
-    ["M9", 205.2, 20.73], ["M9", 205.2, 26.73], ["M9", 205.2, 32.73], ["M9", 248.4, 20.73], ["M9", 248.4, 26.73], ["M9", 248.4, 32.73],
-    ["M9", 291.6, 20.73], ["M9", 291.6, 26.73], ["M9", 291.6, 32.73], ["M9", 334.8, 20.73], ["M9", 334.8, 26.73], ["M9", 334.8, 32.73],
-    ["M9", 378.0, 20.73], ["M9", 378.0, 26.73], ["M9", 378.0, 32.73], ["M9", 421.2, 20.73], ["M9", 421.2, 26.73], ["M9", 421.2, 32.73],
-    ["M9", 464.4, 20.73], ["M9", 464.4, 26.73], ["M9", 464.4, 32.73], ["M9", 507.6, 20.73], ["M9", 507.6, 26.73], ["M9", 507.6, 32.73],
-    ["M9", 550.8, 20.73], ["M9", 550.8, 26.73], ["M9", 550.8, 32.73], ["M9", 594.0, 20.73], ["M9", 594.0, 26.73], ["M9", 594.0, 32.73],
-    ["M9", 637.2, 20.73], ["M9", 637.2, 26.73], ["M9", 637.2, 32.73], ["M9", 680.4, 20.73], ["M9", 680.4, 26.73], ["M9", 680.4, 32.73],
-    ["M9", 723.6, 20.73], ["M9", 723.6, 26.73], ["M9", 723.6, 32.73], ["M9", 766.8, 20.73], ["M9", 766.8, 26.73], ["M9", 766.8, 32.73],
-    ["M9", 810.0, 20.73], ["M9", 810.0, 26.73], ["M9", 810.0, 32.73], ["M9", 853.2, 20.73], ["M9", 853.2, 26.73], ["M9", 853.2, 32.73],
+    ["M9", 8.10, 20.73], ["M9", 8.10, 24.73], ["M9", 8.10, 28.73], ["M9", 8.10, 32.73], ["M9", 29.70, 74.19],
+    ["M9", 29.70, 78.19], ["M9", 29.70, 82.19], ["M9", 29.70, 86.19], ["M9", 51.30, 20.73], ["M9", 51.30, 24.73],
+    ["M9", 51.30, 28.73], ["M9", 51.30, 32.73], ["M9", 72.90, 74.19], ["M9", 72.90, 78.19], ["M9", 72.90, 82.19],
+    ["M9", 72.90, 86.19], ["M9", 94.50, 20.73], ["M9", 94.50, 24.73], ["M9", 94.50, 28.73], ["M9", 94.50, 32.73],
+    ["M9", 116.10, 74.19], ["M9", 116.10, 78.19], ["M9", 116.10, 82.19], ["M9", 116.10, 86.19], ["M9", 137.70, 20.73],
+    ["M9", 137.70, 24.73], ["M9", 137.70, 28.73], ["M9", 137.70, 32.73], ["M9", 159.30, 74.19], ["M9", 159.30, 78.19],
+    ["M9", 159.30, 82.19], ["M9", 159.30, 86.19], ["M9", 180.90, 20.73], ["M9", 180.90, 24.73], ["M9", 180.90, 28.73],
+    ["M9", 180.90, 32.73], ["M9", 202.50, 74.19], ["M9", 202.50, 78.19], ["M9", 202.50, 82.19], ["M9", 202.50, 86.19],
+    ["M9", 224.10, 20.73], ["M9", 224.10, 24.73], ["M9", 224.10, 28.73], ["M9", 224.10, 32.73], ["M9", 245.70, 74.19],
+    ["M9", 245.70, 78.19], ["M9", 245.70, 82.19], ["M9", 245.70, 86.19], ["M9", 267.30, 20.73], ["M9", 267.30, 24.73],
+    ["M9", 267.30, 28.73], ["M9", 267.30, 32.73], ["M9", 288.90, 74.19], ["M9", 288.90, 78.19], ["M9", 288.90, 82.19],
+    ["M9", 288.90, 86.19], ["M9", 310.50, 20.73], ["M9", 310.50, 24.73], ["M9", 310.50, 28.73], ["M9", 310.50, 32.73],
+    ["M9", 332.10, 74.19], ["M9", 332.10, 78.19], ["M9", 332.10, 82.19], ["M9", 332.10, 86.19], ["M9", 353.70, 20.73],
+    ["M9", 353.70, 24.73], ["M9", 353.70, 28.73], ["M9", 353.70, 32.73], ["M9", 375.30, 74.19], ["M9", 375.30, 78.19],
+    ["M9", 375.30, 82.19], ["M9", 375.30, 86.19], ["M9", 396.90, 20.73], ["M9", 396.90, 24.73], ["M9", 396.90, 28.73],
+    ["M9", 396.90, 32.73], ["M9", 418.50, 74.19], ["M9", 418.50, 78.19], ["M9", 418.50, 82.19], ["M9", 418.50, 86.19],
+    ["M9", 440.10, 20.73], ["M9", 440.10, 24.73], ["M9", 440.10, 28.73], ["M9", 440.10, 32.73], ["M9", 461.70, 74.19],
+    ["M9", 461.70, 78.19], ["M9", 461.70, 82.19], ["M9", 461.70, 86.19], ["M9", 483.30, 20.73], ["M9", 483.30, 24.73],
+    ["M9", 483.30, 28.73], ["M9", 483.30, 32.73], ["M9", 504.90, 74.19], ["M9", 504.90, 78.19], ["M9", 504.90, 82.19],
+    ["M9", 504.90, 86.19], ["M9", 526.50, 20.73], ["M9", 526.50, 24.73], ["M9", 526.50, 28.73], ["M9", 526.50, 32.73],
+    ["M9", 548.10, 74.19], ["M9", 548.10, 78.19], ["M9", 548.10, 82.19], ["M9", 548.10, 86.19], ["M9", 569.70, 20.73],
+    ["M9", 569.70, 24.73], ["M9", 569.70, 28.73], ["M9", 569.70, 32.73], ["M9", 591.30, 74.19], ["M9", 591.30, 78.19],
+    ["M9", 591.30, 82.19], ["M9", 591.30, 86.19], ["M9", 612.90, 20.73], ["M9", 612.90, 24.73], ["M9", 612.90, 28.73],
+    ["M9", 612.90, 32.73], ["M9", 634.50, 74.19], ["M9", 634.50, 78.19], ["M9", 634.50, 82.19], ["M9", 634.50, 86.19],
+    ["M9", 656.10, 20.73], ["M9", 656.10, 24.73], ["M9", 656.10, 28.73], ["M9", 656.10, 32.73], ["M9", 677.70, 74.19],
+    ["M9", 677.70, 78.19], ["M9", 677.70, 82.19], ["M9", 677.70, 86.19], ["M9", 699.30, 20.73], ["M9", 699.30, 24.73],
+    ["M9", 699.30, 28.73], ["M9", 699.30, 32.73], ["M9", 720.90, 74.19], ["M9", 720.90, 78.19], ["M9", 720.90, 82.19],
+    ["M9", 720.90, 86.19], ["M9", 742.50, 20.73], ["M9", 742.50, 24.73], ["M9", 742.50, 28.73], ["M9", 742.50, 32.73],
+    ["M9", 764.10, 74.19], ["M9", 764.10, 78.19], ["M9", 764.10, 82.19], ["M9", 764.10, 86.19], ["M9", 785.70, 20.73],
+    ["M9", 785.70, 24.73], ["M9", 785.70, 28.73], ["M9", 785.70, 32.73], ["M9", 807.30, 74.19], ["M9", 807.30, 78.19],
+    ["M9", 807.30, 82.19], ["M9", 807.30, 86.19], ["M9", 828.90, 20.73], ["M9", 828.90, 24.73], ["M9", 828.90, 28.73],
+    ["M9", 828.90, 32.73], ["M9", 850.50, 74.19], ["M9", 850.50, 78.19], ["M9", 850.50, 82.19], ["M9", 850.50, 86.19],
 ]
 sources.VSS = [
-    ["M9", 10.8, 74.19], ["M9", 10.8, 80.19], ["M9", 10.8, 86.19], ["M9", 54.0, 74.19], ["M9", 54.0, 80.19], ["M9", 54.0, 86.19],
-    ["M9", 97.2, 74.19], ["M9", 97.2, 80.19], ["M9", 97.2, 86.19], ["M9", 140.4, 74.19], ["M9", 140.4, 80.19], ["M9", 140.4, 86.19],
-    ["M9", 183.6, 74.19], ["M9", 183.6, 80.19], ["M9", 183.6, 86.19], ["M9", 226.8, 74.19], ["M9", 226.8, 80.19], ["M9", 226.8, 86.19],
-    ["M9", 270.0, 74.19], ["M9", 270.0, 80.19], ["M9", 270.0, 86.19], ["M9", 313.2, 74.19], ["M9", 313.2, 80.19], ["M9", 313.2, 86.19],
-    ["M9", 356.4, 74.19], ["M9", 356.4, 80.19], ["M9", 356.4, 86.19], ["M9", 399.6, 74.19], ["M9", 399.6, 80.19], ["M9", 399.6, 86.19],
-    ["M9", 442.8, 74.19], ["M9", 442.8, 80.19], ["M9", 442.8, 86.19], ["M9", 486.0, 74.19], ["M9", 486.0, 80.19], ["M9", 486.0, 86.19],
-    ["M9", 529.2, 74.19], ["M9", 529.2, 80.19], ["M9", 529.2, 86.19], ["M9", 572.4, 74.19], ["M9", 572.4, 80.19], ["M9", 572.4, 86.19],
-    ["M9", 615.6, 74.19], ["M9", 615.6, 80.19], ["M9", 615.6, 86.19], ["M9", 658.8, 74.19], ["M9", 658.8, 80.19], ["M9", 658.8, 86.19],
-    ["M9", 702.0, 74.19], ["M9", 702.0, 80.19], ["M9", 702.0, 86.19], ["M9", 745.2, 74.19], ["M9", 745.2, 80.19], ["M9", 745.2, 86.19],
-    ["M9", 788.4, 74.19], ["M9", 788.4, 80.19], ["M9", 788.4, 86.19], ["M9", 831.6, 74.19], ["M9", 831.6, 80.19], ["M9", 831.6, 86.19],
-    ["M9", 874.8, 74.19], ["M9", 874.8, 80.19], ["M9", 874.8, 86.19],
+    ["M9", 35.10, 20.73], ["M9", 35.10, 24.73], ["M9", 35.10, 28.73], ["M9", 35.10, 32.73], ["M9", 13.50, 74.19],
+    ["M9", 13.50, 78.19], ["M9", 13.50, 82.19], ["M9", 13.50, 86.19], ["M9", 78.30, 20.73], ["M9", 78.30, 24.73],
+    ["M9", 78.30, 28.73], ["M9", 78.30, 32.73], ["M9", 56.70, 74.19], ["M9", 56.70, 78.19], ["M9", 56.70, 82.19],
+    ["M9", 56.70, 86.19], ["M9", 121.50, 20.73], ["M9", 121.50, 24.73], ["M9", 121.50, 28.73], ["M9", 121.50, 32.73],
+    ["M9", 99.90, 74.19], ["M9", 99.90, 78.19], ["M9", 99.90, 82.19], ["M9", 99.90, 86.19], ["M9", 164.70, 20.73],
+    ["M9", 164.70, 24.73], ["M9", 164.70, 28.73], ["M9", 164.70, 32.73], ["M9", 143.10, 74.19], ["M9", 143.10, 78.19],
+    ["M9", 143.10, 82.19], ["M9", 143.10, 86.19], ["M9", 207.90, 20.73], ["M9", 207.90, 24.73], ["M9", 207.90, 28.73],
+    ["M9", 207.90, 32.73], ["M9", 186.30, 74.19], ["M9", 186.30, 78.19], ["M9", 186.30, 82.19], ["M9", 186.30, 86.19],
+    ["M9", 251.10, 20.73], ["M9", 251.10, 24.73], ["M9", 251.10, 28.73], ["M9", 251.10, 32.73], ["M9", 229.50, 74.19],
+    ["M9", 229.50, 78.19], ["M9", 229.50, 82.19], ["M9", 229.50, 86.19], ["M9", 294.30, 20.73], ["M9", 294.30, 24.73],
+    ["M9", 294.30, 28.73], ["M9", 294.30, 32.73], ["M9", 272.70, 74.19], ["M9", 272.70, 78.19], ["M9", 272.70, 82.19],
+    ["M9", 272.70, 86.19], ["M9", 337.50, 20.73], ["M9", 337.50, 24.73], ["M9", 337.50, 28.73], ["M9", 337.50, 32.73],
+    ["M9", 315.90, 74.19], ["M9", 315.90, 78.19], ["M9", 315.90, 82.19], ["M9", 315.90, 86.19], ["M9", 380.70, 20.73],
+    ["M9", 380.70, 24.73], ["M9", 380.70, 28.73], ["M9", 380.70, 32.73], ["M9", 359.10, 74.19], ["M9", 359.10, 78.19],
+    ["M9", 359.10, 82.19], ["M9", 359.10, 86.19], ["M9", 423.90, 20.73], ["M9", 423.90, 24.73], ["M9", 423.90, 28.73],
+    ["M9", 423.90, 32.73], ["M9", 402.30, 74.19], ["M9", 402.30, 78.19], ["M9", 402.30, 82.19], ["M9", 402.30, 86.19],
+    ["M9", 467.10, 20.73], ["M9", 467.10, 24.73], ["M9", 467.10, 28.73], ["M9", 467.10, 32.73], ["M9", 445.50, 74.19],
+    ["M9", 445.50, 78.19], ["M9", 445.50, 82.19], ["M9", 445.50, 86.19], ["M9", 510.30, 20.73], ["M9", 510.30, 24.73],
+    ["M9", 510.30, 28.73], ["M9", 510.30, 32.73], ["M9", 488.70, 74.19], ["M9", 488.70, 78.19], ["M9", 488.70, 82.19],
+    ["M9", 488.70, 86.19], ["M9", 553.50, 20.73], ["M9", 553.50, 24.73], ["M9", 553.50, 28.73], ["M9", 553.50, 32.73],
+    ["M9", 531.90, 74.19], ["M9", 531.90, 78.19], ["M9", 531.90, 82.19], ["M9", 531.90, 86.19], ["M9", 596.70, 20.73],
+    ["M9", 596.70, 24.73], ["M9", 596.70, 28.73], ["M9", 596.70, 32.73], ["M9", 575.10, 74.19], ["M9", 575.10, 78.19],
+    ["M9", 575.10, 82.19], ["M9", 575.10, 86.19], ["M9", 639.90, 20.73], ["M9", 639.90, 24.73], ["M9", 639.90, 28.73],
+    ["M9", 639.90, 32.73], ["M9", 618.30, 74.19], ["M9", 618.30, 78.19], ["M9", 618.30, 82.19], ["M9", 618.30, 86.19],
+    ["M9", 683.10, 20.73], ["M9", 683.10, 24.73], ["M9", 683.10, 28.73], ["M9", 683.10, 32.73], ["M9", 661.50, 74.19],
+    ["M9", 661.50, 78.19], ["M9", 661.50, 82.19], ["M9", 661.50, 86.19], ["M9", 726.30, 20.73], ["M9", 726.30, 24.73],
+    ["M9", 726.30, 28.73], ["M9", 726.30, 32.73], ["M9", 704.70, 74.19], ["M9", 704.70, 78.19], ["M9", 704.70, 82.19],
+    ["M9", 704.70, 86.19], ["M9", 769.50, 20.73], ["M9", 769.50, 24.73], ["M9", 769.50, 28.73], ["M9", 769.50, 32.73],
+    ["M9", 747.90, 74.19], ["M9", 747.90, 78.19], ["M9", 747.90, 82.19], ["M9", 747.90, 86.19], ["M9", 812.70, 20.73],
+    ["M9", 812.70, 24.73], ["M9", 812.70, 28.73], ["M9", 812.70, 32.73], ["M9", 791.10, 74.19], ["M9", 791.10, 78.19],
+    ["M9", 791.10, 82.19], ["M9", 791.10, 86.19], ["M9", 855.90, 20.73], ["M9", 855.90, 24.73], ["M9", 855.90, 28.73],
+    ["M9", 855.90, 32.73], ["M9", 834.30, 74.19], ["M9", 834.30, 78.19], ["M9", 834.30, 82.19], ["M9", 834.30, 86.19],
 ]
 
 # Crossings between pipe_clk and fabric_clk (the plan, section Crossings)

@@ -26,8 +26,8 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_step - 
     -pitch $::env(M5_STRAP_PITCH) -offset [expr {$strap_phase / double($dbu)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {5.4 - 0.288}] -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {10.8 - 0.544}] -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {10.8 - 1.6}] -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {21.6 - 1.6}] -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {5.4 - 2.0}] -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {5.4 - 2.0}] -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
