@@ -34,7 +34,9 @@ second one.
        placeholder energy, plus 2.5 mW an instance. M8 and M9 mesh and bump
        pitch sized for 4 W/mm2. The 3% drop is shared as 0.8% in the partition
        and 2.2% in the top
-     - Sign-off power and ir at both levels (first full pass)
+     - Sign-off power and ir of the whole runs: the partition passes (48.4 mW,
+       0.26% drop), the top misses its 2.2% (pending, runs engine-ir-1 and
+       engine-route-3)
    * - R3
      - A gate clocked at its tap time with its enable launched by a spine
        register up to 650 ps later cannot close over 330 um
@@ -42,8 +44,11 @@ second one.
      - Each gate's enable is registered beside the gate, fed through one
        register per channel hop, and changes only while the pipeline is
        drained
-     - Gating checks of sign-off slack at SS and FF, enable paths in the flat
-       timing report (first full pass); ``enable`` run for the drain rule
+     - Gating checks of the top's whole sign-off run (slack passes in
+       functional mode at SS, TT and FF), the enable paths of flat-timing-2
+       (enable setup at least +139.8 ps at SS, hold +136.4 ps at FF, on all
+       nine gates);
+       ``enable`` run for the drain rule
    * - R4
      - Rows under 14 um beside a macro get no taps, so cells in a 6 um pin
        channel break the 30 um tap rule
@@ -84,8 +89,8 @@ second one.
      - A disabled engine takes no slice and holds ``in_hdr_ready`` low, the
        integrator steers traffic around it. Crossings and run control stay on
        the ungated clock
-     - ``enable`` (disable and re-enable in mid-traffic), idle power (first
-       full pass)
+     - ``enable`` (disable and re-enable in mid-traffic), ``make
+       check-power-idle`` (idle 11.9% of full load, power-idle-1)
    * - R9
      - A pipe reset with every gate closed never reaches the table, so a slot
        keeps a stale bitmap and counter and a new job is passed forever
@@ -162,6 +167,6 @@ second one.
      - serious
      - The enable registers take a delayed leaf that matches the partition's
        flops, and reach their gate in the rest of the cycle
-     - Clock tree report of engine-route-1 (skew about 36 ps over the flat
-       design, estimated from the partition views); flat extraction and the
-       gating checks of a whole sign-off run are not run yet
+     - Flat timing of engine-route-2 with the partition of lane-route-4
+       (flat-timing-2: skew 39.9 ps over 46,899 registers, enables met); the
+       gating checks of the top's whole sign-off run

@@ -460,7 +460,13 @@ In the partition each chain ends in a lock-up latch (``DLLx1``), open while
 the clock is low, and an AND gate with ``scan_en`` drives ``scan_out``. The
 gate holds the output at zero in functional mode, as the RTL does, because the
 latch opens in mid-cycle and could not meet the functional budget of the port.
-The partition's eight chains are 631 flops each (run lane-route-1).
+The partition's eight chains are 631 flops each (run lane-route-4).
+
+The spine's flops are stitched after the top's placement in the same way,
+grouped by the clock port that each flop's clock reaches. Chains 16 to 19
+hold the pipe-domain flops (1,612 or 1,613 each) and chain 20 the 852
+register-domain flops (run engine-route-2). No chain ends on the first stage
+of a synchronizer, since the lock-up latch would then sample it.
 
 Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` high. ``scan_en`` is
 also the test enable of every clock gate.
@@ -488,10 +494,23 @@ The partition's grid has M1 and M2 rails along the rows and M5 straps, 0.12 um
 wide at a 2.16 um pitch, that run to both edges and are its supply pins. The
 straps that pass over an SRAM reach its M4 supply pins by vias. The top has M5
 straps in columns clear of the slice pins, sparse M6 and M7 straps that cross
-the partitions' M5 pins, and the main mesh on M8 (1.6 um at 21.6 um) and M9
-(1.6 um at 43.2 um). With the SRAMs at 2.5 mW the engine draws roughly 0.4 W
-on 0.094 mm2, about 4 W/mm2. The 3% static drop is shared as 0.8% in the
-partition and 2.2% in the top.
+the partitions' M5 pins, and the main mesh on M8 and M9, 2.0 um straps (the
+layers' widest) with VDD and VSS alternating every 5.4 um. With the SRAMs at
+2.5 mW the engine draws about 0.42 W on 0.094 mm2, some 4.5 W/mm2. The 3%
+static drop is shared as 0.8% in the partition and 2.2% in the top.
+
+The top is fed from an assumed bump grid of 16 um pads, every 21.6 um along
+the engine in two rows, a quarter and three quarters of the core's height up
+(y = 26.7 um and 80.2 um). VDD and VSS alternate along each row and from one
+row to the other, so each rail has a pad every 43.2 um in each row. Sign-off
+feeds each pad at four points on each M9 strap of its net under the pad. The
+partition is fed over its M5 pins.
+
+The kit's SRAM view charges a placeholder energy of 1.345 pJ on every edge of
+each clock pin, about 8.4 mW an SRAM at full rate. Timing uses that view as it
+is. Power and IR use a run-time copy without the clock pins' energy
+(``make sram-power-view``), and the limits add the specification's 2.5 mW an
+instance, so every power figure that includes the SRAMs is an estimate.
 
 Model checking
 --------------
@@ -604,7 +623,20 @@ allows and drops each copy that an observation contradicts.
 The review table (:doc:`design_review`) lists the runs against the findings
 that they cover. The project's own checks add a four-state simulation of the
 RTL in which no control output is unknown after reset (``make check-x``), the
-scan shift of every chain of the routed partition (``make check-scan``), the
-floorplan and scan-swap targets (``make check-floorplan``), the SLVT and
-hold-buffer shares (``make check-targets``), and the clock tree report of
-every run of the top.
+scan shift of every chain of the routed partition and of the routed top with
+the partition in its eight places (``make check-scan``), the floorplan and
+scan-swap targets (``make check-floorplan``), the SLVT and hold-buffer shares
+(``make check-targets``), flat timing of the routed engine across its
+partitions (``make flat-timing``), idle standard-cell power against full load
+from a gate-level simulation of the routed engine (``make check-power-idle``),
+and the clock tree report of every run of the top. ``make signoff`` rebuilds
+both levels to GDS and runs the sign-off command whole on each, then all of
+these checks.
+
+RTL freeze
+----------
+
+The RTL and the testbench are frozen at commit 92e7c2f. The first whole
+sign-off runs and the project's own checks found nothing that called for an
+RTL change. A later RTL change needs a reason from a report, a review finding
+or a failing test, and each is listed here with its commit.
