@@ -36,7 +36,7 @@ second one.
        and 2.2% in the top
      - Sign-off power and ir of the whole runs: the partition passes (48.4 mW,
        0.26% drop), the top misses its 2.2% (pending, runs engine-ir-1 and
-       engine-route-3)
+       engine-route-4)
    * - R3
      - A gate clocked at its tap time with its enable launched by a spine
        register up to 650 ps later cannot close over 330 um

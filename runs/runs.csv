@@ -16,3 +16,6 @@ lane-route-4,2026-12-21,ina_lane,GDS,17.7,0.0,11.3,0,0,3075.2,"as lane-route-3 w
 engine-route-2,2026-12-21,ina_engine,GDS,9.9,0.0,3.9,0,0,7314.5,"spine chains stitched (16-20), HB delay cells for hold, H-tree nets renamed; tap spread 10.2 ps, skew 33.5 ps, insertion 519 ps at SS; hold buffers 3.57%"
 flat-timing-1,2026-12-21,ina_engine,flat timing,-11.2,-21.9,-9.6,,,,"engine-route-1 with lane-route-1 timed flat: port paths miss against the mean over every register (setup at SS func, hold at FF func); skew 29.7 ps, insertion 520.3 ps at SS"
 flat-timing-2,2026-12-21,ina_engine,flat timing,6.2,0.0,-35.8,,,,"engine-route-2 with lane-route-4 timed flat: func passes at SS and FF; shift hold misses from scan_in[20] (buffer removed by repair, hold cut in func); skew 39.9 ps, insertion 329.5 ps at FF"
+engine-grt-2,2026-12-21,ina_engine,global route,-37.5,-139.9,-0.0,0,,,"hold kept on every scan input in functional mode: 264 hold cells after the tree, control paths to the outer partitions -37.5 ps; refused at the -32 ps gate"
+engine-route-3,2026-12-21,ina_engine,GDS,10.9,0.0,3.8,0,0,7199.7,"hold kept on the spine's scan inputs only, input buffers kept, M8 and M9 2.0 um at 10.8 um; tap spread 15.8 ps at SS misses 15 ps"
+engine-route-4,2026-12-21,ina_engine,GDS,3.3,0.0,3.8,0,0,7199.7,"spine tap trimmed on the extracted wires (tap buffer and gate stand-in resized); tap spread 6.2 ps, skew 29.1 ps, insertion 513.7 ps at SS"
