@@ -59,9 +59,11 @@ Test
 Tie ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode both
 are high, and the 21 chains of ``scan_in`` and ``scan_out`` shift at 100 MHz.
 Chains 0 to 7 pass through ``u_lane0`` to ``u_lane3`` and chains 8 to 15
-through ``u_lane4`` to ``u_lane7``, so their lengths are about four
-partitions' worth. Chains 16 to 19 hold the spine's pipe-domain flops and
-chain 20 its register-domain flops.
+through ``u_lane4`` to ``u_lane7``, 2,524 flops each. Chains 16 to 19 hold the
+spine's pipe-domain flops (1,612 or 1,613 each) and chain 20 its 852
+register-domain flops, which shift on ``fabric_clk`` (run engine-route-4).
+Each chain inverts its data an even or odd number of times, as
+``make check-scan`` reports for each chain.
 
 Views
 -----
@@ -72,5 +74,14 @@ and its timing views at SS, TT and FF (``ina_lane_ss.lib``, ``ina_lane_tt.lib``,
 ``ina_lane_ff.lib``), each written in a session of its own from constraints
 without a driving cell and with the partition's clock insertion in its arcs.
 Before the partition is routed, ``make place`` writes the same views from the
-placed partition without a clock tree, as estimates. The top level's GDS,
-abstract and timing model for the pipe are not built yet.
+placed partition without a clock tree, as estimates.
+
+``make top-gds`` writes the top's GDS (``build/ina_engine/6_final.gds``) with
+the routed partitions inside, and ``make top-views`` its abstract
+(``build/ina_engine/views/ina_engine.lef``), its timing views at SS, TT and FF
+(``ina_engine_ss.lib`` and so on) and each corner's parasitics, written the same
+way from the routed top. The routed netlist is ``build/ina_engine/6_final.v``
+with ``build/ina_lane/6_final.v`` for the partitions, and the constraints are
+``constraints/ina_engine.func.sdc`` and ``constraints/ina_engine.shift.sdc``.
+The SRAMs inside the partitions have only a typical timing view, so every
+figure of a path through them is an estimate.

@@ -135,6 +135,10 @@ $(eval $(call content_stamp,ina_engine_route,$(ENGINE)/6_1_grt.odb flow/ina_engi
 
 $(eval $(call content_stamp,ina_engine_gds,$(ENGINE)/6_final.def $(LANE)/6_final.gds $(ENGINE_LANE_LEF) flow/common/gds.py,$(CELL_GDS) $(CELL_LEFS) $(SRAM_LEF)))
 
+# Hand-off views of the routed top for the pipe's integrator, each corner in a session of its own
+ENGINE_VIEWS_ENV = VIEWS_CHECKPOINT=$(ENGINE)/6_final.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+$(eval $(call content_stamp,ina_engine_views,$(ENGINE)/6_final.odb flow/common/views.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV) $(ENGINE_VIEWS_ENV)))
+
 # Each stamp reads the checkpoint before it, so that checkpoint is made first
 $(BUILD)/stamps/ina_engine_synth.sha: $(ENGINE_LANE_LEF)
 $(BUILD)/stamps/ina_engine_scan.sha: $(ENGINE)/1_synth.v
@@ -146,8 +150,9 @@ $(BUILD)/stamps/ina_engine_cts.sha: $(ENGINE)/5_1_stitch.odb
 $(BUILD)/stamps/ina_engine_grt.sha: $(ENGINE)/5_cts.odb
 $(BUILD)/stamps/ina_engine_route.sha: $(ENGINE)/6_1_grt.odb
 $(BUILD)/stamps/ina_engine_gds.sha: $(ENGINE)/6_final.def $(LANE)/6_final.gds
+$(BUILD)/stamps/ina_engine_views.sha: $(ENGINE)/6_final.odb
 
-.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-cts top-grt top-route top-gds
+.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-stitch top-cts top-grt top-route top-gds top-views
 top-synth: $(ENGINE)/1_synth.v
 top-scan: $(ENGINE)/2_scan.odb
 top-floorplan: $(ENGINE)/3_floorplan.odb
@@ -158,6 +163,7 @@ top-cts: $(ENGINE)/5_cts.odb $(ENGINE)/reports/5_cts_clock.txt
 top-grt: $(ENGINE)/6_1_grt.odb $(ENGINE)/reports/6_1_grt_clock.txt
 top-route: $(ENGINE)/6_final.odb $(ENGINE)/reports/6_final_clock.txt
 top-gds: $(ENGINE)/6_final.gds
+top-views: $(ENGINE)/views/ina_engine.lef
 
 # Synthesis, with the partitions as black boxes timed by their view
 $(ENGINE)/1_synth.v: $(BUILD)/stamps/ina_engine_synth.sha
@@ -242,6 +248,15 @@ $(ENGINE)/6_final.gds: $(BUILD)/stamps/ina_engine_gds.sha
 		|| { tail -20 $(ENGINE)/logs/6_gds.log; exit 1; }; \
 	echo "ina_engine: 6_final.gds took $$(( $$(date +%s) - start )) s"
 	@grep '^gds: ' $(ENGINE)/logs/6_gds.log
+
+# Abstract and timing views of the routed top, with the partitions' views inside
+$(ENGINE)/views/ina_engine_ss.lib $(ENGINE)/views/ina_engine_ff.lib $(ENGINE)/views/ina_engine_tt.lib: $(ENGINE)/views/ina_engine.lef
+
+$(ENGINE)/views/ina_engine.lef: $(BUILD)/stamps/ina_engine_views.sha
+	$(call engine_stage,7_views_ss,flow/common/views.tcl,$(ENGINE_VIEWS_ENV) CORNER=ss ABSTRACT_LEF=$(ENGINE)/views/ina_engine.lef)
+	$(call engine_stage,7_views_ff,flow/common/views.tcl,$(ENGINE_VIEWS_ENV) CORNER=ff LIB_FILES='$(FF_LIB_FILES) $(ENGINE_LANE_LIB_FF)')
+	$(call engine_stage,7_views_tt,flow/common/views.tcl,$(ENGINE_VIEWS_ENV) CORNER=tt LIB_FILES='$(TT_LIB_FILES) $(LANE_VIEWS)/ina_lane_tt.lib')
+	@grep -h '^views: ' $(ENGINE)/logs/7_views_*.log
 
 $(ENGINE)/reports/6_final_clock.txt: $(ENGINE)/6_final.odb scripts/clock_tree_report.tcl
 	$(call engine_clock_report,6_final,extracted,SPEF_SS=$(ENGINE)/6_final_ss.spef SPEF_FF=$(ENGINE)/6_final_ff.spef)

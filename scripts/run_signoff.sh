@@ -41,7 +41,7 @@ whole_run() {
 
 # Layouts of both levels, the partition first, and the views that sign-off reads
 step lane-flow make lane-final lane-views sram-power-view THREADS="$THREADS"
-step top-flow make top-route top-gds THREADS="$THREADS"
+step top-flow make top-route top-gds top-views THREADS="$THREADS"
 
 # One whole run at a time, the partition first, since the top's levels check reads its result
 step ina_lane whole_run ina_lane
