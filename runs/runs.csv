@@ -20,3 +20,4 @@ engine-grt-2,2026-12-21,ina_engine,global route,-37.5,-139.9,-0.0,0,,,"hold kept
 engine-route-3,2026-12-21,ina_engine,GDS,10.9,0.0,3.8,0,0,7199.7,"hold kept on the spine's scan inputs only, input buffers kept, M8 and M9 2.0 um at 10.8 um; tap spread 15.8 ps at SS misses 15 ps"
 engine-route-4,2026-12-21,ina_engine,GDS,3.3,0.0,3.8,0,0,7199.7,"spine tap trimmed on the extracted wires (tap buffer and gate stand-in resized); tap spread 6.2 ps, skew 29.1 ps, insertion 513.7 ps at SS"
 flat-timing-3,2026-12-21,ina_engine,flat timing,7.1,0.0,3.8,,,,"engine-route-4 with lane-route-4 timed flat: 64 of 64 checks pass; skew 33.4 ps and insertion 522.4 ps at SS, 40.7 ps and 329.8 ps at FF"
+power-idle-2,2026-12-21,ina_engine,power,,,,,,,"engine-route-4 with lane-route-4: idle 10.98% of full-load standard-cell power (29.0 of 264.4 mW at TT), enabled with no pass 83.96%"
