@@ -487,6 +487,14 @@ insertion of 650 ps. The enable registers beside the gates take a delayed leaf,
 as the section Clocks and gating says. The tree is built by script at every run
 of the top, and each run records its spread, skew, insertion and flat hold.
 
+The spine's branch is folded into the crowded spine, and its detailed route
+can come out slower than its estimate while the H-tree's arms come out
+faster. The route stage therefore measures the spine's tap against the
+partition pins on the extracted wires and resizes the tap buffer and the
+gate's stand-in to bring them within 3 ps, moving only those two cells and
+routing only their nets again (run engine-route-4: from 12.9 ps late to
+3.2 ps).
+
 Power
 -----
 
