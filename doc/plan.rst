@@ -491,7 +491,7 @@ The spine's branch is folded into the crowded spine, and its detailed route
 can come out slower than its estimate while the H-tree's arms come out
 faster. The route stage therefore measures the spine's tap against the
 partition pins on the extracted wires and resizes the tap buffer and the
-gate's stand-in to bring them within 3 ps, moving only those two cells and
+gate's stand-in to bring them within 3 ps where a size allows, moving only those two cells and
 routing only their nets again (run engine-route-4: from 12.9 ps late to
 3.2 ps).
 
