@@ -41,7 +41,7 @@ for level in ina_lane ina_engine; do
     signoff_step "$level-function" run "signoff/$level.toml" --only "$SIGNOFF_FUNCTION" --out "$out/$level-function"
 done
 
-step lane-flow make lane-final lane-views THREADS="$THREADS"
+step lane-flow make lane-final lane-views sram-power-view THREADS="$THREADS"
 step top-flow make top-route THREADS="$THREADS"
 step lane-equiv make lane-equiv THREADS="$THREADS"
 step top-equiv make top-equiv THREADS="$THREADS"
