@@ -48,7 +48,9 @@ step top-equiv make top-equiv THREADS="$THREADS"
 signoff_step ina_lane-routed run signoff/ina_lane.toml --only routing,slack --out "$out/ina_lane-routed"
 step top-routed python3 scripts/check_routed.py ina_engine build/ina_engine/reports
 signoff_step ina_lane-early run signoff/ina_lane.toml --early build/ina_lane/5_place.def --out "$out/ina_lane-early"
-signoff_step ina_engine-early run signoff/ina_engine.toml --early build/ina_engine/5_place.def --out "$out/ina_engine-early"
+# The top's early run reads its placement with the spine's chains stitched, since the constraints
+# name paths from the spine's scan inputs.
+signoff_step ina_engine-early run signoff/ina_engine.toml --early build/ina_engine/5_1_stitch.def --out "$out/ina_engine-early"
 step floorplan make check-floorplan
 step targets make check-targets
 step xcheck make check-x
