@@ -13,11 +13,15 @@ engine-grt-1,2026-12-21,ina_engine,global route,-239.7,-7024,0.4,0,,,"setup of t
 engine-route-1,2026-12-21,ina_engine,detailed route,-1.5,-1.5,7.6,0,0,7519.2,"H-tree spread 2.1 ps, top skew 21.4 ps, flat skew about 36 ps, insertion 508 ps at SS; global route -29.6 ps under a -32 ps gate"
 lane-route-3,2026-12-21,ina_lane,GDS,10.7,0.0,9.9,0,0,3072.4,"hold repair may use the HB delay cells, router seed 2; hold buffers 5.26% of cell area"
 lane-route-4,2026-12-21,ina_lane,GDS,17.7,0.0,11.3,0,0,3075.2,"as lane-route-3 with the buffers that hold repair left without a load removed (3); sign-off PASS"
+lane-signoff-1,2026-12-21,ina_lane,sign-off,18.8,0.0,10.2,,0,3075.2,"whole run on lane-route-4: SIGNOFF PASS, 48.44 mW, drop 0.28%"
 engine-route-2,2026-12-21,ina_engine,GDS,9.9,0.0,3.9,0,0,7314.5,"spine chains stitched (16-20), HB delay cells for hold, H-tree nets renamed; tap spread 10.2 ps, skew 33.5 ps, insertion 519 ps at SS; hold buffers 3.57%"
+engine-signoff-1,2026-12-21,ina_engine,sign-off,,,,,0,,"whole run on engine-route-2: structure, electrical, shift hold from scan_in[20] and ir (14.9% VDD, 24.3% VSS) failed; stopped in the constraint audit after 90 min"
 flat-timing-1,2026-12-21,ina_engine,flat timing,-11.2,-21.9,-9.6,,,,"engine-route-1 with lane-route-1 timed flat: port paths miss against the mean over every register (setup at SS func, hold at FF func); skew 29.7 ps, insertion 520.3 ps at SS"
 flat-timing-2,2026-12-21,ina_engine,flat timing,6.2,0.0,-35.8,,,,"engine-route-2 with lane-route-4 timed flat: func passes at SS and FF; shift hold misses from scan_in[20] (buffer removed by repair, hold cut in func); skew 39.9 ps, insertion 329.5 ps at FF"
+power-idle-1,2026-12-21,ina_engine,power,,,,,,,"routed top of about 15:57 with lane-route-3: idle 11.91% of full-load standard-cell power (31.9 of 268.1 mW at TT), enabled with no pass 83.86%"
 engine-grt-2,2026-12-21,ina_engine,global route,-37.5,-139.9,-0.0,0,,,"hold kept on every scan input in functional mode: 264 hold cells after the tree, control paths to the outer partitions -37.5 ps; refused at the -32 ps gate"
 engine-route-3,2026-12-21,ina_engine,GDS,10.9,0.0,3.8,0,0,7199.7,"hold kept on the spine's scan inputs only, input buffers kept, M8 and M9 2.0 um at 10.8 um; tap spread 15.8 ps at SS misses 15 ps"
 engine-route-4,2026-12-21,ina_engine,GDS,3.3,0.0,3.8,0,0,7199.7,"spine tap trimmed on the extracted wires (tap buffer and gate stand-in resized); tap spread 6.2 ps, skew 29.1 ps, insertion 513.7 ps at SS"
+engine-signoff-2,2026-12-21,ina_engine,sign-off,,,3.7,,0,,"whole run on engine-route-4: every finished check passes but ir (3.03% VDD, 5.85% VSS); the constraint audit (clocks, sdc, constrained, exceptions) covered 611 of 8,357 ports in 50 min and was stopped"
 flat-timing-3,2026-12-21,ina_engine,flat timing,7.1,0.0,3.8,,,,"engine-route-4 with lane-route-4 timed flat: 64 of 64 checks pass; skew 33.4 ps and insertion 522.4 ps at SS, 40.7 ps and 329.8 ps at FF"
 power-idle-2,2026-12-21,ina_engine,power,,,,,,,"engine-route-4 with lane-route-4: idle 10.98% of full-load standard-cell power (29.0 of 264.4 mW at TT), enabled with no pass 83.96%"
