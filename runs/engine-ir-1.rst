@@ -74,3 +74,19 @@ which touch no signal layer. The denser M6 and M7 gained little for the
 routing they would take from the top's buses and H-tree, and were not built.
 The drop is listed in ``signoff/pending`` with the figure of the run that
 follows.
+
+Second grid
+-----------
+
+The whole run of engine-route-4 (engine-signoff-2) read 3.03% on VDD and 5.85%
+on VSS, both at ``u_lane7``; the top's own cells stay under 11 mV. The drop
+script of that run, repeated on the same layout, gives the same 5.85%, and its
+currents show where the partitions' supply goes. Inside the area of
+``u_lane7`` the VSS current of about 72 mA rises from the partition's M5 pins
+through 396 via stacks to the top's M6 straps, and on through only 50 M6-to-M7
+crossings, which carry up to 5.9 mA each. Trials in the router's analysis with
+M7 at 10.8 um and M6 at 5.4 um gained under 1%, and a third pad row 0.1%, so
+the next grid needs M6 and M7 over the partitions several times denser, judged
+by the command's own drop script before it is built. A partition abstract
+without its M1 and M2 rails gave the same 5.85%, so the rails in the abstract
+play no part.
