@@ -80,3 +80,15 @@ min = 6400
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Outline from the partitions at 63% starting utilization, channels of at
+# most 12 um and the spine, at about six times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 95000
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 5.5
+max = 6.5

@@ -1,7 +1,9 @@
 # Appleby-INA lane partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 68000
+# Planned size from the first synthesis at FOLD_LANES = 16 (15,958 cells),
+# which the ceiling doubles
+cells = 32000
 
 [limits]
 ir_drop_pct = 0.8
