@@ -12,7 +12,6 @@ COLUMNS = 4
 WIDTH_GRID = 0.432
 ROW = 0.27
 STRIP_LAYER = "M5"
-STRIP_MIN = 14.0
 SRAM_MASTER = "fakeregfile_128x64"
 SRAM_HALO = 2 * ROW
 TAP_LIMIT = 30.0
@@ -425,7 +424,19 @@ def main():
     um = layout.um
     check_views(report, layout, macros)
 
-    # Outline on the row and track grids
+    # Outline from the strip width, and on the row and track grids
+    strip_setting = read_setting(args.settings, "STRIP_WIDTH")
+    if strip_setting is None:
+        report.line("strip width setting", "no STRIP_WIDTH in %s" % args.settings, "set", False)
+        strip_setting = "nan"
+    strip_min = float(strip_setting)
+    sram_macro = macros.get(SRAM_MASTER)
+    sram_width = sram_macro["size"][0] if sram_macro else float("nan")
+    grid = layout.dbu(WIDTH_GRID)
+    derived = -(-int(COLUMNS * (layout.dbu(strip_min) + 2 * layout.dbu(SRAM_HALO) + sram_width)) // grid) * grid
+    report.line("partition width", "%.3f um" % um(width),
+                "%.3f um, 4 x (%s + 2 x %.2f + %.3f) on the %.3f um grid" % (um(derived), strip_setting, SRAM_HALO, um(sram_width), WIDTH_GRID),
+                width == derived)
     report.line("partition size", "%.3f x %.3f um" % (um(width), um(height)), "0.432 x 0.27 um grid",
                 width % layout.dbu(WIDTH_GRID) == 0 and height % layout.dbu(ROW) == 0)
     step = layout.tracks[("X", STRIP_LAYER)][1]
@@ -523,8 +534,10 @@ def main():
 
     # SRAM pins facing the strip
     # The pins must sit on the SRAM's west edge, and the rows west of its keep-out
-    # must be a strip of at least 14 um up to the next SRAM or the die edge.
+    # must be a strip of the set width up to the next SRAM or the die edge, less up to two sites
+    # that the SRAM's off-grid width and the site grid take.
     halo = layout.dbu(SRAM_HALO)
+    site = layout.rows[0][4] if layout.rows else 0
     narrowest = None
     facing = []
     for name in srams:
@@ -546,10 +559,10 @@ def main():
                 west_edge = max(west_edge, other_box[2] + halo)
         strip = box[0] - halo - west_edge
         narrowest = strip if narrowest is None else min(narrowest, strip)
-        if edges != {"W"} or strip < layout.dbu(STRIP_MIN):
+        if edges != {"W"} or strip < layout.dbu(strip_min) - 2 * site:
             facing.append("%s pins %s, strip %.3f um" % (name.replace("\\", ""), "".join(sorted(edges)), um(strip)))
     report.line("SRAM pins face the strip", "narrowest strip %.3f um%s" % (um(narrowest or 0), ("; " + facing[0]) if facing else ""),
-                "west pins, strip >= %.0f um" % STRIP_MIN, bool(srams) and not facing)
+                "west pins, strip >= %.3f um" % (strip_min - 2 * um(site)), bool(srams) and not facing)
 
     # SRAM keep-outs
     inside = []

@@ -292,41 +292,9 @@ set margin [expr {round($halo * $dbu) + 1}]
 cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master [$tap_master getName] -halo_width_x $halo -halo_width_y $halo
 
-# Taps in every row that has none
-# The stock taps may leave out row pieces under 14 um beside a macro, which is every row of a
-# channel, and every cell must lie within 30 um of a tap along its wells.
-set tapped {}
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $tap_master} {
-        set box [$inst getBBox]
-        dict lappend tapped [$box yMin] [$box xMin]
-    }
-}
-set step [expr {round($::env(TAP_DISTANCE) * $dbu)}]
-set channel_taps 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set inside 0
-    if {[dict exists $tapped [$box yMin]]} {
-        foreach tap_x [dict get $tapped [$box yMin]] {
-            if {$tap_x >= [$box xMin] && $tap_x < [$box xMax]} {
-                set inside 1
-            }
-        }
-    }
-    if {$inside} {
-        continue
-    }
-    set count [expr {max(1, ([$box dx] + $step - 1) / $step)}]
-    for {set index 0} {$index < $count} {incr index} {
-        set x [expr {[$box xMin] + ([$box dx] * (2 * $index + 1)) / (2 * $count)}]
-        set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
-        set name "channel_tap_[$box xMin]_[$box yMin]_$index"
-        place_inst -name $name -cell [$tap_master getName] -location [list [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-            -orientation [$row getOrient] -status FIXED
-        incr channel_taps
-    }
-}
+# Taps in every row that has none (flow/common/taps.tcl)
+source [file dirname [info script]]/../common/taps.tcl
+set channel_taps [tap_bare_rows [$tap_master getName] $::env(TAP_DISTANCE) channel_tap]
 
 # Free room in the rows
 # A cell placed by script goes to the row nearest a given height that has room for it, at the

@@ -52,17 +52,18 @@ set width_grid [to_dbu 0.432]
 set m4_pitch [[$tech findLayer M4] getPitch]
 
 # Size the partition
-# Four columns, each a logic strip of at least 14 um (rows narrower than that get
-# no taps beside a macro), a keep-out on both sides of its SRAM stack, and the
-# SRAM itself. That fixes the width, rounded up to the 0.432 um grid. The core's
-# height then brings cells and SRAMs to the starting utilization, rounded up to
-# an even number of rows, and one more row at the south and north edges keeps
-# the edge rails and their vias inside the partition.
-#   width  = 4 x (14 + 2 x 0.54 + 8.36) = 93.76 um, rounded to 94.176 um (218 x 0.432)
+# Four columns, each a logic strip of the set width, a keep-out on both sides of
+# its SRAM stack, and the SRAM itself. That fixes the width, rounded up to the
+# 0.432 um grid. The core's height then brings cells and SRAMs to the starting
+# utilization, rounded up to an even number of rows, and one more row at the
+# south and north edges keeps the edge rails and their vias inside the partition.
+#   width  = 4 x (10 + 2 x 0.54 + 8.36) = 77.76 um (180 x 0.432)
 #   core   = (cell area + SRAM area) / utilization / width
 #   height = core + 2 x 0.27 um
+# Strips under 14 um get no stock taps beside the SRAMs; the taps of those rows
+# are placed by script below.
 set columns 4
-set strip_min [to_dbu 14.0]
+set strip_min [to_dbu $::env(STRIP_WIDTH)]
 set halo [expr {2 * $row_height}]
 set utilization [expr {$::env(UTILIZATION) / 100.0}]
 set width [snap_up [expr {$columns * ($strip_min + 2 * $halo + $sram_width)}] $width_grid]
@@ -172,18 +173,24 @@ foreach name $west {
 }
 puts "floorplan: [llength $west] pins on the west edge"
 
-# Insert taps and end caps, with rows kept clear of the SRAMs
+# Insert taps and end caps, with rows kept clear of the SRAMs, and taps in the
+# strip rows, which the stock insertion leaves bare (flow/common/taps.tcl)
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x [um $halo] -halo_width_y [um $halo]
+source [file dirname [info script]]/../common/taps.tcl
+set strip_taps [tap_bare_rows TAPCELL_ASAP7_75t_R 25 strip_tap]
+puts "floorplan: $strip_taps taps placed in strip rows"
 
 # Check the strip rows
+# A row piece may lose up to two sites to the SRAM's off-grid width and the
+# site grid.
 foreach row [$block getRows] {
     set box [$row getBBox]
     set row_width [expr {[$box xMax] - [$box xMin]}]
-    if {$row_width < $strip_min} {
-        error [format "floorplan: row %s is %.3f um wide, under 14 um" [$row getName] [um $row_width]]
+    if {$row_width < $strip_min - 2 * $site_width} {
+        error [format "floorplan: row %s is %.3f um wide, under the strip's %.3f um" [$row getName] [um $row_width] [um $strip_min]]
     }
 }
-puts "floorplan: [llength [$block getRows]] rows, none under 14 um"
+puts [format "floorplan: %d rows, none under %.3f um" [llength [$block getRows]] [um $strip_min]]
 
 write_db $::env(RESULTS_DIR)/3_floorplan.odb
