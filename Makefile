@@ -10,6 +10,7 @@ FOLD_LANES ?= 16
 
 include tools/tools.mk
 include flow/common.mk
+include flow/grid.mk
 include flow/ina_lane.mk
 include flow/ina_engine.mk
 include flow/checks.mk

@@ -54,7 +54,8 @@ ENGINE_PNR_ENV = \
 	SIGNAL_LAYERS=M2-M7 \
 	DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*' \
 	PLACE_DENSITY=0.60 \
-	MAX_WIRE_LENGTH=80
+	MAX_WIRE_LENGTH=80 \
+	$(GRID_ENV)
 
 # The stages from the clock tree on time both corners in each session
 # HOLD_CELLS are the delay cells that hold repair may use despite DONT_USE.

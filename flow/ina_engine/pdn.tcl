@@ -1,10 +1,15 @@
 # Top power grid
 
-set checkpoint $::env(RESULTS_DIR)/3_floorplan.odb
-source [file dirname [info script]]/../common/read_design.tcl
+if {![info exists grid_only]} {
+    set checkpoint $::env(RESULTS_DIR)/3_floorplan.odb
+    source [file dirname [info script]]/../common/read_design.tcl
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -12,10 +17,37 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Landing rows
+# M6 and M8 run in VSS and VDD pairs, one pair every landing pitch. The pairs are
+# placed so that one of them straddles the partitions' mid-height, the point at
+# which the top's drop analysis puts each partition's current, and the others
+# follow at the pitch that the partition's own drop was derived for.
+set lane_box ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ina_lane"} {
+        set lane_box [$inst getBBox]
+        break
+    }
+}
+if {$lane_box eq ""} {
+    error "pdn: no ina_lane in the block"
+}
+set middle [expr {([$lane_box yMin] + [$lane_box yMax]) / 2}]
+set core_y [[$block getCoreArea] yMin]
+set pitch [expr {round($::env(LANDING_PITCH) * $dbu)}]
+proc pair_offset {width spacing} {
+    global middle core_y pitch dbu
+    set width [expr {round($width * $dbu)}]
+    set spacing [expr {round($spacing * $dbu)}]
+    set offset [expr {$middle - ($width + $spacing) / 2 - $core_y}]
+    um [expr {(($offset % $pitch) + $pitch) % $pitch}]
+}
+
 # Standard cell grid
-# Rails on M1 and M2 reach M5 straps, whose columns the floorplan chose clear of the slice pins,
-# with VDD and VSS alternating every half pitch. Sparse M6 and M7 straps tie them to the M8 and
-# M9 mesh, which carries the supply and holds the top's supply pins.
+# Rails on M1 and M2 reach M5 straps, whose columns the floorplan chose clear of
+# the slice pins, with VDD and VSS alternating every half pitch. M6 crosses the
+# partitions' M5 pins, M7 ties M6 to the M8 and M9 mesh, which carries the
+# supply and holds the top's supply pins.
 set strap_phase [[odb::dbIntProperty_find $block m5_strap_phase] getValue]
 set m5_width $::env(M5_STRAP_WIDTH)
 set m5_step [expr {$::env(M5_STRAP_PITCH) / 2.0}]
@@ -23,11 +55,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_step - $m5_width}] \
-    -pitch $::env(M5_STRAP_PITCH) -offset [expr {$strap_phase / double($dbu)}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {5.4 - 0.288}] -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {10.8 - 0.544}] -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {5.4 - 2.0}] -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {5.4 - 2.0}] -pitch 10.8 -offset 2.7
+    -pitch $::env(M5_STRAP_PITCH) -offset [um $strap_phase]
+add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -spacing $::env(M6_STRAP_SPACING) \
+    -pitch $::env(LANDING_PITCH) -offset [pair_offset $::env(M6_STRAP_WIDTH) $::env(M6_STRAP_SPACING)]
+add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing [expr {$::env(M7_STRAP_PITCH) / 2.0 - $::env(M7_STRAP_WIDTH)}] \
+    -pitch $::env(M7_STRAP_PITCH) -offset $::env(M7_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing $::env(M8_STRAP_SPACING) \
+    -pitch $::env(M8_STRAP_PITCH) -offset [pair_offset $::env(M8_STRAP_WIDTH) $::env(M8_STRAP_SPACING)]
+add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) -spacing [expr {$::env(M9_STRAP_PITCH) / 2.0 - $::env(M9_STRAP_WIDTH)}] \
+    -pitch $::env(M9_STRAP_PITCH) -offset $::env(M9_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,13 +75,41 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
-# Each partition's supply pins are M5 straps, which the M6 straps cross.
+# Each partition's supply pins are M5 straps, which the M6 straps cross. Over the
+# partitions M7 carries no signal across the slices, so it is a dense strap layer
+# there.
 set halo $::env(MACRO_HALO)
 define_pdn_grid -name partitions -macro -cells ina_lane -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid partitions -layer M7 -width $::env(LANE_M7_STRAP_WIDTH) \
+    -spacing [expr {$::env(LANE_M7_STRAP_PITCH) / 2.0 - $::env(LANE_M7_STRAP_WIDTH)}] \
+    -pitch $::env(LANE_M7_STRAP_PITCH) -offset $::env(LANE_M7_STRAP_OFFSET)
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $::env(RESULTS_DIR)/4_pdn.odb
+# Check the landing pair at the partitions' mid-height
+foreach name {VDD VSS} {
+    set nearest ""
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+            set gap [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}]
+            if {$nearest eq "" || $gap < $nearest} {
+                set nearest $gap
+            }
+        }
+    }
+    set limit [expr {round(($::env(M6_STRAP_WIDTH) + $::env(M6_STRAP_SPACING)) * $dbu)}]
+    if {$nearest eq "" || $nearest > $limit} {
+        error "pdn: no $name M6 strap within [um $limit] um of the partitions' mid-height"
+    }
+    puts [format "pdn: %s lands %.3f um from the partitions' mid-height" $name [um $nearest]]
+}
+
+if {![info exists grid_only]} {
+    write_db $::env(RESULTS_DIR)/4_pdn.odb
+}
