@@ -88,6 +88,39 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
+
+# Drop the single-row V6 arrays that overlap a full array
+# Where an M7 strap of the strips crosses the outermost M6 pair, the grid gets a single row of
+# V6 cuts at each edge of the M6 strap on top of the full array, which breaks the cut spacing.
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        set columns [dict create]
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6"} {
+                dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] $box
+            }
+        }
+        set doomed {}
+        dict for {x boxes} $columns {
+            foreach box $boxes {
+                foreach other $boxes {
+                    if {$other ne $box && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]
+                        && [$box yMax] - [$box yMin] < [$other yMax] - [$other yMin]} {
+                        lappend doomed $box
+                        break
+                    }
+                }
+            }
+        }
+        foreach box $doomed {
+            odb::dbSBox_destroy $box
+        }
+        puts "pdn: $name loses [llength $doomed] V6 arrays inside a full array"
+    }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
