@@ -113,6 +113,12 @@ ENGINE_ROUTE_ENV = \
 	FILL_CELLS='$(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt:VT=) FILLER_ASAP7_75t_$(vt:VT=))' \
 	RCX_RULES='$(PLATFORM_DIR)/rcx_patterns.rules'
 
+# ECO on the routed wires
+# The spine's pipe outputs are held to this much more hold, what the derates take from them
+# when timed flat (the plan, section Clock tree).
+ENGINE_ECO_ENV = \
+	PORT_HOLD_OFFSET=30
+
 # Clock tree report, with the specification's targets as its limits
 ENGINE_CLOCK_ENV = \
 	PARTITION_LIB='$(ENGINE_LANE_LIB)' \
@@ -132,7 +138,8 @@ $(eval $(call content_stamp,ina_engine_place,$(ENGINE)/4_pdn.odb flow/ina_engine
 $(eval $(call content_stamp,ina_engine_stitch,$(ENGINE)/5_place.odb flow/common/stitch.tcl $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 $(eval $(call content_stamp,ina_engine_cts,$(ENGINE)/5_1_stitch.odb flow/ina_engine/cts.tcl flow/ina_engine/clock_nodes.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_CTS_ENV))))
 $(eval $(call content_stamp,ina_engine_grt,$(ENGINE)/5_cts.odb flow/ina_engine/grt.tcl flow/ina_engine/clock_nodes.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))))
-$(eval $(call content_stamp,ina_engine_route,$(ENGINE)/6_1_grt.odb flow/ina_engine/route.tcl flow/ina_engine/report.tcl flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))))
+$(eval $(call content_stamp,ina_engine_route,$(ENGINE)/6_1_grt.odb flow/ina_engine/route.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))))
+$(eval $(call content_stamp,ina_engine_eco,$(ENGINE)/6_2_route.odb flow/ina_engine/eco.tcl flow/ina_engine/clock_nodes.tcl flow/ina_engine/report.tcl flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV) $(ENGINE_ECO_ENV))))
 
 $(eval $(call content_stamp,ina_engine_gds,$(ENGINE)/6_final.def $(LANE)/6_final.gds $(ENGINE_LANE_LEF) flow/common/gds.py,$(CELL_GDS) $(CELL_LEFS) $(SRAM_LEF)))
 
@@ -150,6 +157,7 @@ $(BUILD)/stamps/ina_engine_stitch.sha: $(ENGINE)/5_place.odb
 $(BUILD)/stamps/ina_engine_cts.sha: $(ENGINE)/5_1_stitch.odb
 $(BUILD)/stamps/ina_engine_grt.sha: $(ENGINE)/5_cts.odb
 $(BUILD)/stamps/ina_engine_route.sha: $(ENGINE)/6_1_grt.odb
+$(BUILD)/stamps/ina_engine_eco.sha: $(ENGINE)/6_2_route.odb
 $(BUILD)/stamps/ina_engine_gds.sha: $(ENGINE)/6_final.def $(LANE)/6_final.gds
 $(BUILD)/stamps/ina_engine_views.sha: $(ENGINE)/6_final.odb
 
@@ -163,6 +171,7 @@ top-stitch: $(ENGINE)/5_1_stitch.odb
 top-cts: $(ENGINE)/5_cts.odb $(ENGINE)/reports/5_cts_clock.txt
 top-grt: $(ENGINE)/6_1_grt.odb $(ENGINE)/reports/6_1_grt_clock.txt
 top-route: $(ENGINE)/6_final.odb $(ENGINE)/reports/6_final_clock.txt
+	@$(MAKE) --no-print-directory flat-timing
 top-gds: $(ENGINE)/6_final.gds
 top-views: $(ENGINE)/views/ina_engine.lef
 
@@ -224,12 +233,17 @@ $(ENGINE)/6_1_grt.odb: $(BUILD)/stamps/ina_engine_grt.sha
 $(ENGINE)/reports/6_1_grt_clock.txt: $(ENGINE)/6_1_grt.odb scripts/clock_tree_report.tcl
 	$(call engine_clock_report,6_1_grt,global_routing)
 
-# Detailed route and fill, then timing at each corner in a session of its own and a picture
+# Detailed route
+$(ENGINE)/6_2_route.odb: $(BUILD)/stamps/ina_engine_route.sha
+	$(call engine_stage,6_route,flow/ina_engine/route.tcl,$(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))
+
+# ECO on the routed wires (timing repair and the spine tap trim) and fill, then timing at each
+# corner in a session of its own and a picture
 $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final_ss.spef $(ENGINE)/6_final_ff.spef: $(ENGINE)/6_final.odb
 
-$(ENGINE)/6_final.odb: $(BUILD)/stamps/ina_engine_route.sha
-	$(call engine_stage,6_route,flow/ina_engine/route.tcl,$(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))
-	@sed 's/^/ina_engine: /' $(ENGINE)/reports/6_route_summary.txt
+$(ENGINE)/6_final.odb: $(BUILD)/stamps/ina_engine_eco.sha
+	$(call engine_stage,6_3_eco,flow/ina_engine/eco.tcl,$(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV) $(ENGINE_ECO_ENV))
+	@sed 's/^/ina_engine: /' $(ENGINE)/reports/6_eco_figures.txt $(ENGINE)/reports/6_route_summary.txt
 	$(call engine_stage,6_report_ss,flow/ina_engine/report.tcl,$(ENGINE_ROUTE_ENV) CORNER=ss LIB_FILES='$(SS_LIB_FILES) $(ENGINE_LANE_LIB)')
 	$(call engine_stage,6_report_ff,flow/ina_engine/report.tcl,$(ENGINE_ROUTE_ENV) CORNER=ff LIB_FILES='$(FF_LIB_FILES) $(ENGINE_LANE_LIB_FF)')
 	@cat $(ENGINE)/reports/6_final_ss_summary.txt $(ENGINE)/reports/6_final_ff_summary.txt | sed 's/^/ina_engine: /'
