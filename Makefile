@@ -17,6 +17,7 @@ include flow/checks.mk
 include flow/targets.mk
 include flow/flat.mk
 include flow/power.mk
+include flow/clocks.mk
 include model/model.mk
 
 .PHONY: all place test signoff clean

@@ -43,6 +43,7 @@ done
 
 step lane-flow make lane-final lane-views sram-power-view THREADS="$THREADS"
 step top-flow make top-route THREADS="$THREADS"
+step clocks make check-clocks
 step power-sources python3 scripts/power_sources.py build/ina_engine/6_final.def build/ina_lane/views/ina_lane.lef --check
 step lane-equiv make lane-equiv THREADS="$THREADS"
 step top-equiv make top-equiv THREADS="$THREADS"
