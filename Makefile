@@ -18,6 +18,7 @@ include flow/targets.mk
 include flow/flat.mk
 include flow/power.mk
 include flow/clocks.mk
+include flow/handoff.mk
 include model/model.mk
 
 .PHONY: all place test signoff clean
