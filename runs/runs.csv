@@ -25,3 +25,8 @@ engine-route-4,2026-12-21,ina_engine,GDS,3.3,0.0,3.8,0,0,7199.7,"spine tap trimm
 engine-signoff-2,2026-12-21,ina_engine,sign-off,,,3.7,,0,,"whole run on engine-route-4: every finished check passes but ir (3.03% VDD, 5.85% VSS); the constraint audit (clocks, sdc, constrained, exceptions) covered 611 of 8,357 ports in 50 min and was stopped"
 flat-timing-3,2026-12-21,ina_engine,flat timing,7.1,0.0,3.8,,,,"engine-route-4 with lane-route-4 timed flat: 64 of 64 checks pass; skew 33.4 ps and insertion 522.4 ps at SS, 40.7 ps and 329.8 ps at FF"
 power-idle-2,2026-12-21,ina_engine,power,,,,,,,"engine-route-4 with lane-route-4: idle 10.98% of full-load standard-cell power (29.0 of 264.4 mW at TT), enabled with no pass 83.96%"
+lane-route-5,2026-12-21,ina_lane,GDS,19.0,0.0,9.8,0,0,3066.3,"reshaped to 10 um strips: 77.760 x 103.140 um at 62.9% start; placed setup +31.1 ps, first-route overflow 1,858 tracks cleared to 0"
+engine-ir-2,2026-12-21,ina_engine,placement,,,,,,,"grid trials on the placed top with the drop analysis of the sign-off script: new grid 1.93% VDD and 1.20% VSS; pairs 1.5 um off the mid-height 2.04% and 2.48%"
+engine-route-5,2026-12-21,ina_engine,GDS,9.9,0.0,7.0,0,0,7868.3,"734.400 x 124.740 um, new grid, ECO stage: FF hold -11.0 to +7.0 ps, spine outputs held 30 ps more (100 buffers); tap spread 6.4 ps, flat 64 of 64, skew 25.6 ps and insertion 512.5 ps at SS"
+engine-signoff-3,2026-12-21,ina_engine,sign-off,,,,,0,,"whole run on engine-route-5: every finished check passes, ir 1.10% VDD and 1.39% VSS (failed only on its stale pending row); the constraint audit covered about 16 ports a minute and was stopped"
+power-idle-3,2026-12-21,ina_engine,power,,,,,,,"engine-route-5 with lane-route-5: idle 12.08% of full-load standard-cell power (33.1 of 273.9 mW at TT), enabled with no pass 84.15%"
