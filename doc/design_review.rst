@@ -6,7 +6,8 @@ through it. Each row gives the case that failed, its severity, the fix now in
 the plan or the interface specification, and the testbench run or flow run
 that covers it. Runs of the testbench are named by their ``+test`` argument.
 Rows R1 to R13 come from the first review of the plan, rows S1 to S5 from a
-second one.
+second one, and rows V1 to V6 from a review of the reshaped outline and the
+rebuilt supply grid.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,55 @@ second one.
      - Flat timing of engine-route-2 with the partition of lane-route-4
        (flat-timing-2: skew 39.9 ps over 46,899 registers, enables met); the
        gating checks of the top's whole sign-off run
+   * - V1
+     - The mesh and bump pitch were sized from the die average of about
+       4 W/mm2, while a partition draws about 6 W/mm2, so a grid that just
+       meets 2.2% on average gives about 3.3% over every partition
+     - serious
+     - The M8 and M9 mesh and the bump grid are sized from a partition's
+       69 mA a rail on 8,020 um2 (plan, section Power): M8 pairs every
+       10.8 um, M9 every 5.4 um, 16 um pads every 27 um in three rows
+     - The top's ir check with the partitions at their own run's power
+       (engine-signoff-3) and the grid trials of engine-ir-2
+   * - V2
+     - With supply entering a partition only where M6 lands, an M5 strap
+       drops i r P^2 / 8 between landings, which more vias do not reduce
+     - serious
+     - The M6 landing pitch is derived from that term: 10.8 um gives 1.1 mV
+       on the partition's 0.12 um straps every 2.16 um. One setting
+       (``LANDING_PITCH``) feeds the top's grid and the partition's feed
+       points, which a script derives from the built grid
+     - The partition's ir check with its sources at the top's 324 landing
+       points a rail (lane-signoff-2)
+   * - V3
+     - The top's 2.2% was spent between the pads and the landings, leaving
+       nothing for the spine's cells, the channel gates and the port
+       buffers
+     - serious
+     - The grid above the spine keeps to about 1.4%, and the worst drop of
+       the top's own cells and of the partition landings are reported apart
+     - The top's ir check (engine-signoff-3) and the split of its
+       voltages in engine-ir-2
+   * - V4
+     - 78 x 103 um is off the site and row grids, so mirrored copies would
+       leave the track grid
+     - minor
+     - The partition is 77.760 x 103.140 um (180 x 0.432 um, 382 rows)
+     - The floorplan check in CI, which derives the width from the strip
+       setting and fails on the 14 um strips' outline (lane-route-5)
+   * - V5
+     - The plan's Power section used M6 and M7 sparingly and also made M7 a
+       dense strap layer
+     - minor
+     - The Power section gives each layer's use and derivation once
+     - ``flow/ina_engine/pdn.tcl`` and engine-ir-2
+   * - V6
+     - No single placement is the worst for a partition's budgets: the
+       ``ctl_`` bus reaches ``u_lane3`` and ``u_lane4`` after about 84 um
+       and ``u_lane0`` and ``u_lane7`` after about 285 um
+     - minor
+     - A partition's input budget takes its latest arrival from the
+       farthest placement and its earliest from the nearest, and the flat
+       timing of the routed engine times every copy
+     - Flat timing hold on the ``ctl_`` paths into every partition
+       (engine-route-5: hold into partitions +20.0 ps at FF)

@@ -349,30 +349,38 @@ middle of the height.
 
    * - Size
      - Derivation
-   * - Partition width 94.176 um
-     - 4 x (14 um strip + 2 x 0.54 um keep-out + 8.36 um SRAM) = 93.76 um,
-       rounded up to 218 x 0.432 um. Rows under 14 um beside a macro get no
-       taps, hence the strip
-   * - Partition height 85.320 um
+   * - Partition width 77.760 um
+     - 4 x (10 um strip + 2 x 0.54 um keep-out + 8.36 um SRAM) = 77.76 um,
+       exactly 180 x 0.432 um. The strip width is the setting
+       ``STRIP_WIDTH``
+   * - Partition height 103.140 um
      - (2,767 um2 of cells after the scan swap + 2,247 um2 of SRAM) / 0.63 /
-       94.176 um = 84.5 um of core, rounded to 314 rows, plus one edge row at
-       the south and north edges
-   * - Channels 6.264 um
+       77.76 um = 102.4 um of core, rounded up to 380 rows, plus one edge row
+       at the south and north edges. Utilization 62.9% at the floorplan
+   * - Channels 6.264 to 6.696 um
      - Room for a tap and the pair's clock gates, enable registers and
-       repeaters, under the limit of 12 um
-   * - Spine 73.44 um in an 86.18 um gap
-     - The top's cells at 55% utilization. At 50 um the spine filled to 75%,
+       repeaters, under the limit of 12 um. The mirrored copies' M5 pins
+       must land on the top's tracks, which sets the exact widths
+   * - Spine 61.344 um in a 73.656 um gap
+     - The top's 5,014 um2 of cells at 55% over the 124.2 um core height.
+       At 50 um (and 85 um tall partitions) the spine filled to 75%,
        spilled into the strips and missed timing by about 250 ps
    * - Strips 10.8 um
      - Port buffers and pin escape on the south and north edges
-   * - Die 877.392 x 106.920 um
-     - Eight partitions, the spine gap and the strips
+   * - Die 734.400 x 124.740 um
+     - Eight partitions, the spine gap and the strips: 91,609 um2 and an
+       aspect of 5.89 to 1, inside the goals of 95,000 um2 and 5.5 to 6.5
 
-The outline is 8.2 to 1 rather than about 6 to 1, because the partitions came
-out 85 um tall instead of the first cut's 114 um. Making them taller would
-break the starting utilization of 63%, and the column width cannot shrink
-below the taps' 14 um strips, so the outline is left to the integrator as a
-known difference.
+A strip of 10 um holds the west-edge pins of its two SRAMs and the logic of
+its 128 slice bits. The placed partition (lane-route-5) meets setup with
++31.1 ps, and its global route clears the 1,858 tracks of first-route
+overflow to none. Rows under 14 um beside a macro get no taps from the
+standard tap insertion, so every row piece that it leaves bare gets taps by
+script (``flow/common/taps.tcl``), as the top's channel rows do. In the
+partition the end caps already tap every strip row, and the script adds
+none. The floorplan check (``make check-floorplan``) derives the partition
+width from ``STRIP_WIDTH`` and fails on the 94.176 um outline of the 14 um
+strips.
 
 Sizes are multiples of 0.27 um (a row) and 0.432 um, which the site (0.054 um)
 and the M5 pitch (0.048 um) both divide. The mirrored partitions stand half a
@@ -413,9 +421,12 @@ partition's budgets are written once, for the worst of the eight placements.
    * - ``ctl_`` into the partition
      - input delay 380 ps
      - Clock-to-output of the spine register plus about 250 ps of wire and
-       repeaters to the farthest partition, about 430 um away. This leaves
-       240 ps after uncertainty inside the partition, where repair buffers
-       each bit out to the eight fold pairs
+       repeaters to the farthest copies (``u_lane0`` and ``u_lane7``, about
+       285 um from the spine). This leaves 240 ps after uncertainty inside
+       the partition, where repair buffers each bit out to the eight fold
+       pairs. The minimum input delay is 0, which holds for the nearest
+       copies (``u_lane3`` and ``u_lane4``, about 84 um away), and flat
+       timing checks hold into every copy
    * - ``scan_`` in functional mode
      - 320 ps each way
      - One register-to-register hop through the top, split evenly
@@ -489,30 +500,88 @@ of the top, and each run records its spread, skew, insertion and flat hold.
 
 The spine's branch is folded into the crowded spine, and its detailed route
 can come out slower than its estimate while the H-tree's arms come out
-faster. The route stage therefore measures the spine's tap against the
-partition pins on the extracted wires and resizes the tap buffer and the
-gate's stand-in to bring them within 3 ps where a size allows, moving only those two cells and
-routing only their nets again (run engine-route-4: from 12.9 ps late to
-3.2 ps).
+faster. The ECO stage after detailed routing (``flow/ina_engine/eco.tcl``)
+therefore measures the spine's tap against the partition pins on the
+extracted wires and resizes the tap buffer and the gate's stand-in to bring
+them within 3 ps where a size allows, moving only those two cells and routing
+only their nets again. The same stage repairs what setup and hold the
+extracted wires leave, fills the rows and writes the final database, with the
+figures before and after in ``build/ina_engine/reports/6_eco_figures.txt``.
+It also holds the spine's pipe outputs to 30 ps more hold
+(``PORT_HOLD_OFFSET``). The port budgets count from the register nearest the
+mean clock arrival, which in flat timing lies in a partition whose clock
+shares only the H-tree's root with the spine's registers, and the 5% derates
+on the rest of the two paths, about 300 ps each, take some 30 ps of hold that
+the top alone credits back (engine-route-5).
+``make top-route`` then times the routed engine flat (``make flat-timing``),
+so one run gives the tap spread, insertion, skew and flat hold.
 
 Power
 -----
 
-The partition's grid has M1 and M2 rails along the rows and M5 straps, 0.12 um
-wide at a 2.16 um pitch, that run to both edges and are its supply pins. The
-straps that pass over an SRAM reach its M4 supply pins by vias. The top has M5
-straps in columns clear of the slice pins, sparse M6 and M7 straps that cross
-the partitions' M5 pins, and the main mesh on M8 and M9, 2.0 um straps (the
-layers' widest) with VDD and VSS alternating every 5.4 um. With the SRAMs at
-2.5 mW the engine draws about 0.42 W on 0.094 mm2, some 4.5 W/mm2. The 3%
-static drop is shared as 0.8% in the partition and 2.2% in the top.
+The engine draws about 0.42 W at the workload (engine-signoff-2), and the
+partitions take 0.39 W of it on 70% of the die. A partition draws 48.4 mW,
+69 mA a rail on 8,020 um2, about 6 W/mm2, so the grid is sized from a
+partition's current and not from the die average of 4.6 W/mm2. The 3% static
+drop is shared as 0.8% in the partition and 2.2% in the top, and the grid
+above the spine keeps to about 1.4%, which leaves the spine's own rails a
+partition's share. Every grid was judged with the sign-off command's drop
+script on a copy of the placed top before it was built (engine-ir-2).
 
-The top is fed from an assumed bump grid of 16 um pads, every 21.6 um along
-the engine in two rows, a quarter and three quarters of the core's height up
-(y = 26.7 um and 80.2 um). VDD and VSS alternate along each row and from one
-row to the other, so each rail has a pad every 43.2 um in each row. Sign-off
-feeds each pad at four points on each M9 strap of its net under the pad. The
-partition is fed over its M5 pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layer
+     - Use and derivation
+   * - M1, M2
+     - Rails along the rows, at both levels
+   * - M5, partition
+     - 0.12 um straps, VDD and VSS every 2.16 um, to both edges; the
+       partition's supply pins. Each net's 36 straps carry 1.94 mA each, or
+       18.8 uA/um at 3.86 ohm/um. Between two landings a strap drops
+       i r P^2 / 8: 1.1 mV at a 10.8 um landing pitch, 4.2 mV at 21.6 um,
+       and more vias change nothing. The straps and their spacing take 8.5
+       of the 45 M5 tracks of each 2.16 um, which leaves 328 free tracks a
+       column for its 128 slice bits
+   * - M5, top
+     - 0.12 um straps every 2.16 um in columns clear of the slice pins
+   * - M6
+     - 0.576 um straps in VSS and VDD pairs 0.144 um apart, one pair every
+       10.8 um (``LANDING_PITCH``), with one pair across the partitions'
+       mid-height. They leave the ``ctl_`` bus and the H-tree arms the
+       tracks between the pairs, about 88% of M6
+   * - M7
+     - Over the partitions, where no signal crosses the slices, a dense
+       strap layer: 0.544 um straps, VDD and VSS every 1.08 um. Elsewhere
+       0.544 um straps every 5.4 um
+   * - M8
+     - 2.0 um straps in VSS and VDD pairs 1.0 um apart every 10.8 um, one
+       pair across the partitions' mid-height
+   * - M9
+     - 2.0 um straps, VDD and VSS alternating every 5.4 um; the top's supply
+       pins
+
+Every crossing of two straps of one net has a full via array. The M6 and M8
+pairs straddle the partitions' mid-height because the top's drop analysis
+puts each partition's current at the middle of each of its M5 pins, from
+where it runs along the 3.86 ohm/um strap to the nearest M6 landing of its
+net. On the earlier grid VDD landed 1.9 um from that point and VSS 3.5 um,
+which is why VSS read almost twice the drop of VDD (40.9 against 21.2 mV in
+engine-signoff-2). Each landing is now 0.36 um from it. The grid settings
+are shared by the top's grid script and the feed points of both sign-off
+configurations (``flow/grid.mk``).
+
+The top is fed from an assumed bump grid of 16 um pads every 27 um in three
+rows, at y = 19.17, 62.37 and 105.57 um, the middle row at the partitions'
+mid-height. VDD and VSS alternate along each row and from row to row, and
+the rows start 5.4 um apart, so that every pad covers two M9 straps of its
+net. A partition lies under about nine pads, four or five a rail, some
+16 mA a pad. ``scripts/power_sources.py`` derives the feed points of both
+configurations from the built grid: the pads' points on the M9 straps for
+the top, and for the partition the 324 points a rail where the top's M6 lands
+on its M5 pins, in the partition's coordinates. CI checks that both
+configurations match the grid.
 
 The kit's SRAM view charges a placeholder energy of 1.345 pJ on every edge of
 each clock pin, about 8.4 mW an SRAM at full rate. Timing uses that view as it
@@ -628,6 +697,56 @@ allows and drops each copy that an observation contradicts.
    * - ``random``
      - Random traffic and register requests, two seeds
 
+The partition has a testbench of its own (``tb/ina_lane_tb.sv``), which drives
+``ina_lane``'s ports with control sequences that the spine never sends, so
+that each register enable of a fold pair is seen alone. Its run ``enables``
+holds the sum without a fold, the memory data without a read and the written
+sum without a write, each against a hand-computed result, and two ``random``
+runs check ``out_slice`` in every cycle against a reference built from the
+Pipeline section. Values that the specification leaves undefined (power-up
+state, unwritten SRAM words, a read and a write of one word in the same
+cycle) are tracked and never compared.
+
+The sign-off command's mutants check draws 30 mutants over all modules and 20
+in control logic at each level, and a run that fails or hangs catches one.
+Three survivors are left, and no test can catch them from the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Level
+     - Mutant
+     - Why no test catches it
+   * - ``ina_lane``
+     - ``ina_fold_pair.v`` line 60, ``g_pair[4].read_slot_q2[0]`` inverted
+     - The register is the only source of the pair's SRAM read address and,
+       through ``slot_q3`` to ``slot_q5``, of its write address. Every
+       access goes to word ``slot ^ 1``, a fixed remapping of the 128 words
+       under which every write followed by a read returns the same data.
+       Only a word that was never written could differ, and the engine never
+       reads one, since the zero flag replaces the memory for a round's
+       first pass
+   * - ``ina_engine``
+     - ``ina_fold_pair.v`` line 60, ``u_lane5.g_pair[5].read_en_q2`` stuck
+       at 1
+     - The SRAM then reads in every cycle and ``mem_q`` reloads in every
+       cycle. The spine sends every fold three cycles after its own pass's
+       read, so at every edge where ``mem_q`` feeds a sum it holds the same
+       value as without the mutant. The extra reads cost power and change
+       no port
+   * - ``ina_engine``
+     - ``ina_stat_send.v`` line 39, ``settle_count[2]`` stuck at 0 in the
+       compare with zero
+     - The first status snapshot after a pipe reset is sent 4 pipe cycles
+       (2.56 ns) early, so a STATUS read in ``reset_pipe`` returns 0x2
+       instead of 0x6 and traffic restarts 9 pipe cycles sooner. The
+       interface specification gives both times only approximately, so a
+       test of them would test the RTL's own latency. The race that the
+       count guards cannot occur at the specified clocks: the early send
+       still comes 8.96 ns after the reset, later than the 7.3 ns by which
+       the stale acknowledge has dropped. This survivor stays open
+
 The review table (:doc:`design_review`) lists the runs against the findings
 that they cover. The project's own checks add a four-state simulation of the
 RTL in which no control output is unknown after reset (``make check-x``), the
@@ -644,7 +763,10 @@ these checks.
 RTL freeze
 ----------
 
-The RTL and the testbench are frozen at commit 92e7c2f. The first whole
+The RTL and the engine's testbench are frozen at commit 92e7c2f. The
+partition's testbench (``tb/ina_lane_tb.sv``) came later, to answer five
+surviving mutants that the engine's testbench cannot reach, and changes
+neither. The first whole
 sign-off runs and the project's own checks found nothing that called for an
 RTL change. A later RTL change needs a reason from a report, a review finding
 or a failing test, and each is listed here with its commit.

@@ -76,14 +76,37 @@ The partition under the top's feed
 ----------------------------------
 
 With its sources at the 324 landings a rail, the partition reads 0.50%
-(3.47 mV) against its 0.8% (``signoff run signoff/ina_lane.toml --only ir``,
-then lane-signoff-2), so its own grid needs no change. The drop of an M5
+(3.47 mV) against its 0.8% (lane-signoff-2), so its own grid needs no
+change. The drop of an M5
 strap between two landings is about 1.1 mV at the 10.8 um pitch.
 
 Sign-off on the built layouts
 -----------------------------
 
-See engine-signoff-3 for the top's ir check on engine-route-5.
+The top's whole sign-off run on engine-route-5 (engine-signoff-3) reads
+1.10% on VDD (7.67 mV) and 1.39% on VSS (9.75 mV) against 2.2%, and the
+partition's (lane-signoff-2) 0.50% against 0.8%. From the sign-off run's own
+voltages, the partition landings reach 7.10 and 8.21 mV, the spine's cells
+5.66 and 4.97 mV (0.81% and 0.71%), and the worst of the top's other cells
+is a partition clock driver in its channel (9.75 mV on VSS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run
+     - VDD
+     - VSS
+   * - engine-signoff-2 (old outline and grid)
+     - 3.03% (21.2 mV)
+     - 5.85% (40.9 mV)
+   * - engine-signoff-3 (this grid)
+     - 1.10% (7.67 mV)
+     - 1.39% (9.75 mV)
+
+The trials read higher than the sign-off run on the top's own cells, since
+they spread the top's power by area: twelve port buffers in the north-west
+corner of the strip read 1.93% in the trial and are not among the worst in
+the sign-off run, whose power comes from the workload's activity.
 
 What was not checked
 --------------------
