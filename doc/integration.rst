@@ -1,87 +1,523 @@
 Appleby-INA integration notes
 =============================
 
-These notes are for the pipe integrator who places ``ina_engine`` between its
-neighbouring stages. The ports and their behaviour are given in the interface
-specification (:doc:`interface`), and the floorplan and budgets in the plan
+``ina_engine`` is delivered as one routed hard macro for one pipe of the
+switch. Eight routed copies of the partition ``ina_lane`` stand in one row,
+four on each side of a central spine. Every slice bit enters at the south
+edge directly below the partition that folds it and leaves at the north edge
+directly above it, and every other port sits at the spine. You place the macro
+between the pipe's stages, bring ``pipe_clk`` and ``fabric_clk`` to its two
+clock pins, feed it from the bump grid above it and configure it over
+AHB-Lite. What the ports and registers do is given in the interface
+specification (:doc:`interface`), and how the engine is built in the plan
 (:doc:`plan`).
 
-Outline and pins
-----------------
+Each figure below names its source, which is a run record in ``runs/`` or the
+make target and the build file that it comes from. The layouts described here
+are those of runs lane-route-5 and engine-route-5, and the figures that those
+records leave out come from the build files of the same runs.
 
-The block is 877.392 x 106.920 um (run engine-place-4). Slice inputs
-``in_slice`` enter on the south edge and ``out_slice`` leaves on the north
-edge, on M5, each bit directly below or above the partition pin that it feeds,
-so each partition takes its 512 bits straight across. The header, ready, AHB,
-reset, scan and clock pins sit on the spine's south edge, and the disposition
-pins on the spine's north edge. The block routes signals on M2 to M7 and
-carries its supply on M8 and M9.
+Outline
+-------
 
-The outline is about 8.2 to 1, not the 6 to 1 that the neighbouring stages
-planned for, because the partitions came out 85 um tall at their 63% starting
-utilization. Tell the neighbouring stages' owners before they fix their own
-pin positions.
-
-Clocks and resets
------------------
+The engine is 734.400 x 124.740 um, about 5.9 to 1 (``make top-route``,
+``build/ina_engine/6_final.def``, and ``SIZE`` in the abstract). Its cells and
+partitions stay inside that rectangle, and its abstract obstructs every layer
+from M1 to M9 over the whole of it, so nothing of yours can be routed across
+the engine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - Port
-     - Connect to
+   * - Part
+     - Size and place
+   * - Partition ``ina_lane``
+     - 77.760 x 103.140 um, eight copies at y = 10.800 um. ``u_lane0``,
+       ``u_lane2``, ``u_lane4`` and ``u_lane6`` are mirrored about the y axis
+   * - Partition x origins
+     - 0.216, 84.240, 168.696, 252.720, 404.136, 488.160, 572.616 and
+       656.640 um for ``u_lane0`` to ``u_lane7``
+   * - Spine
+     - 73.656 um gap between ``u_lane3`` and ``u_lane4`` (x = 330.480 to
+       404.136 um), of which the spine cells fill 61.344 um
+   * - Channels between partitions
+     - 6.264 um, and 6.696 um between ``u_lane1`` and ``u_lane2`` and between
+       ``u_lane5`` and ``u_lane6``
+   * - Strips
+     - 10.800 um along the south and north edges, for the port buffers
+
+The spine and channel figures come from ``make top-floorplan``
+(``build/ina_engine/reports/3_floorplan_summary.txt``).
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um rectangle on M5 at the die edge
+(``build/ina_engine/views/ina_engine.lef``). The abstract marks every pin
+``USE SIGNAL``, the two clock pins included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 44
+
+   * - Pins
+     - Count
+     - Edge
+     - x (um)
+   * - ``in_slice``
+     - 4,096
+     - south
+     - 0.348 to 734.268, under the partitions (table below)
+   * - ``out_slice``
+     - 4,096
+     - north
+     - as ``in_slice``. Bit ``i`` of both stands at the same x
+   * - ``in_hdr``, ``in_hdr_valid``
+     - 25
+     - south
+     - 358.764 to 363.852
+   * - ``in_hdr_ready``
+     - 1
+     - south
+     - 364.284
+   * - ``pipe_rst_n``, ``scan_en``, ``scan_mode``
+     - 3
+     - south
+     - 364.476 to 364.860
    * - ``pipe_clk``
-     - The pipe clock, 1.5625 GHz. The block's tree starts at this pin
-   * - ``fabric_clk``
-     - The AHB-Lite clock, 500 MHz, asynchronous to ``pipe_clk``
+     - 1
+     - south
+     - 367.212
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - 2
+     - south
+     - 367.404 and 367.596
+   * - AHB-Lite inputs (``ahb_hsel`` to ``ahb_hready``)
+     - 52
+     - south
+     - 367.788 to 378.780
+   * - AHB-Lite outputs (``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``)
+     - 34
+     - south
+     - 378.972 to 386.268
+   * - ``scan_in``, ``scan_out``
+     - 42
+     - south
+     - 355.212 to 389.580
+   * - ``out_disp``, ``out_disp_valid``
+     - 3
+     - north
+     - 367.020 to 367.404
+
+Partition ``u_laneK`` folds slice bits ``512K`` to ``512K+511``, and their pins
+stand within the partition's width, two M5 tracks (0.096 um) apart at the
+closest. The mirrored partitions run their bits from east to west
+(``make top-route``, ``build/ina_engine/6_final.def``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Partition
+     - Slice bits
+     - Pin x (um), lowest bit first
+     - Partition x (um)
+   * - ``u_lane0``
+     - 0 to 511
+     - 77.868 to 0.348
+     - 0.216 to 77.976
+   * - ``u_lane1``
+     - 512 to 1023
+     - 84.348 to 161.868
+     - 84.240 to 162.000
+   * - ``u_lane2``
+     - 1024 to 1535
+     - 246.348 to 168.828
+     - 168.696 to 246.456
+   * - ``u_lane3``
+     - 1536 to 2047
+     - 252.828 to 330.348
+     - 252.720 to 330.480
+   * - ``u_lane4``
+     - 2048 to 2559
+     - 481.788 to 404.268
+     - 404.136 to 481.896
+   * - ``u_lane5``
+     - 2560 to 3071
+     - 488.268 to 565.788
+     - 488.160 to 565.920
+   * - ``u_lane6``
+     - 3072 to 3583
+     - 650.268 to 572.748
+     - 572.616 to 650.376
+   * - ``u_lane7``
+     - 3584 to 4095
+     - 656.748 to 734.268
+     - 656.640 to 734.400
+
+Clocks
+------
+
+``pipe_clk`` (1.5625 GHz) enters at the middle of the south edge. A trunk and
+an H-tree carry it to the eight partitions and to a tap for the spine, and
+each partition has its own tree below its clock pin. ``fabric_clk`` (500 MHz)
+is asynchronous to it and clocks only the register block in the spine. The
+timing models were written with no driver on any pin, and their arcs are
+tables of the transition at the pin, so your timing tool takes the slew of
+your own clock and data drivers.
+
+Your clock tree must balance the insertion delay of the engine against your
+own registers that exchange data with it. Deliver ``pipe_clk`` to the engine
+earlier than to those registers by that insertion, so that both ends of each
+port are clocked together. The route stage measures the tree at SS and
+FF, and the timing models carry the insertion at every corner as clock-tree
+path arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``pipe_clk``, from its pin
+     - SS
+     - TT
+     - FF
+   * - Partition clock pins and spine tap
+     - 244.1 to 250.4 ps
+     - not measured
+     - 152.5 to 157.0 ps
+   * - Registers of the top
+     - 450.4 to 472.2 ps
+     - not measured
+     - 270.1 to 283.0 ps
+   * - Registers of the flat design, estimated
+     - 443.3 to 480.4 ps
+     - not measured
+     - 270.1 to 306.3 ps
+   * - Latest register, late arrival
+     - 505.8 ps
+     - not measured
+     - 318.2 ps
+   * - Mean over every register, timed flat
+     - 462.4 ps
+     - not measured
+     - 288.5 ps
+   * - Mean late arrival over the registers and partition pins
+     - 493.8 ps
+     - 369.5 ps
+     - 298.9 ps
+   * - Timing model, clock-tree path (earliest to latest)
+     - 401.0 to 496.7 ps
+     - 304.3 to 381.8 ps
+     - 246.0 to 317.2 ps
+
+The first four rows come from the route stage's clock report (``make
+top-route``, ``build/ina_engine/reports/6_final_clock.txt``), which also gives
+a tap spread of 6.4 ps at SS and 4.5 ps at FF (engine-route-5). The mean comes
+from the flat timing that ends ``make top-route``
+(``build/flat/ss_func/summary.txt`` and ``ff_func``), which also gives a skew
+of 25.6 ps at SS and 32.5 ps at FF over 46,899 registers, and a mean
+``fabric_clk`` arrival of 104.2 ps at SS and 60.1 ps at FF. The row of late
+arrivals comes from the project's clock check (``make check-clocks``, which
+also finds the clock-pin slew at TT at 47.3 ps), with each partition pin
+standing for its registers through its view. The last row is
+the rising edge of the timing models (``make top-views``,
+``build/ina_engine/views/ina_engine_*.lib``) with the constraints' 5% derate
+applied. The models put the insertion of ``fabric_clk`` at 73.7 to 92.0 ps at
+SS, 55.5 to 69.5 ps at TT and 45.5 to 57.3 ps at FF.
+
+The clock report and flat timing drive each clock pin with the constraints'
+``BUFx2_ASAP7_75t_R``, and the timing models drive none, so the measured
+arrivals read later than the models' clock-tree paths. Take the insertion
+that your tree balances against from the models with your own clock driver,
+or from the measured figures if your driver is of that size.
+
+Time the engine with propagated clocks. The models hold the insertion in
+their clock-tree path arcs and include it in every setup, hold and
+clock-to-output arc, so an ideal clock drops it from the clock-to-output arcs
+and reads them some 470 ps early at SS. The models' delay arcs
+(clock-to-output and clock-tree path) are written without the 5% cell derate
+of the constraints, which your timing tool applies to them as it does to any
+cell. Their setup and hold arcs include the derate of the paths inside.
+
+Port budgets
+------------
+
+The constraints give each port group one budget, counted from the mean clock
+arrival at the registers of the engine (table above), at SS, TT and FF alike
+(``constraints/`` and the plan, section Boundary budgets). An input budget is
+the time after that arrival by which your stage must have the data at the
+pin. An output budget is the time that your stage needs after the pin, before
+the next edge. Every budget has a minimum of 0 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - ``in_slice`` in
+     - ``pipe_clk``
+     - 230 ps
+     - path cut
+   * - ``out_slice`` out
+     - ``pipe_clk``
+     - 225 ps
+     - path cut
+   * - ``in_hdr``, ``in_hdr_valid`` in
+     - ``pipe_clk``
+     - 260 ps
+     - path cut
+   * - ``in_hdr_ready`` out
+     - ``pipe_clk``
+     - 225 ps
+     - path cut
+   * - ``out_disp``, ``out_disp_valid`` out
+     - ``pipe_clk``
+     - 300 ps
+     - path cut
+   * - AHB-Lite inputs and outputs
+     - ``fabric_clk``
+     - 1.0 ns
+     - path cut
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``pipe_clk``
+     - 230 ps in, 225 ps out, paths cut but hold from ``scan_in[19:16]``
+     - 4 ns
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``fabric_clk``
+     - 1.0 ns, paths cut but hold from ``scan_in[20]``
+     - 4 ns
    * - ``pipe_rst_n``, ``fabric_rst_n``
-     - Active-low resets. Each may be asserted at any time and released
-       asynchronously: the block synchronizes the release itself
+     - none
+     - assertion within 640 ps and 2.0 ns
+     - not timed
 
-Drive ``ahb_hready`` from the interconnect, which holds it high during
-reset, as AHB-Lite requires. The address phase is captured in registers
-without reset, so ``ahb_hready`` must never be looped straight back from
-``ahb_hreadyout`` while the bus is in reset.
+The timing models state what the engine itself needs at its pins. The table
+gives the worst arc of each group at each corner, counted from the clock edge
+at the clock pin with the insertion included, for inputs that switch with
+no slew and for 4 fF on each output (``make top-views``,
+``build/ina_engine/views/ina_engine_*.lib``). A negative setup means that the
+data may arrive after the edge at the pin.
 
-Traffic while disabled
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports, setup / hold
+     - SS
+     - TT
+     - FF
+   * - ``in_slice``
+     - -133.3 / 344.9 ps
+     - -138.9 / 269.8 ps
+     - -133.6 / 234.1 ps
+   * - ``in_hdr``, ``in_hdr_valid``
+     - -159.9 / 364.5 ps
+     - -139.6 / 281.1 ps
+     - -125.2 / 232.0 ps
+   * - AHB-Lite inputs
+     - 215.2 / 39.7 ps
+     - 136.2 / 34.5 ps
+     - 95.4 / 32.3 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports, clock-to-output latest / earliest
+     - SS
+     - TT
+     - FF
+   * - ``out_slice``
+     - 798.5 / 550.9 ps
+     - 580.7 / 407.9 ps
+     - 458.8 / 327.2 ps
+   * - ``in_hdr_ready``
+     - 675.8 / 571.7 ps
+     - 488.3 / 417.5 ps
+     - 382.0 / 330.0 ps
+   * - ``out_disp``, ``out_disp_valid``
+     - 697.1 / 590.8 ps
+     - 505.5 / 431.0 ps
+     - 397.8 / 341.1 ps
+   * - AHB-Lite outputs
+     - 597.0 / 202.4 ps
+     - 404.8 / 141.9 ps
+     - 297.9 / 107.6 ps
+
+``make check-liberty`` compares these models with flat timing of the routed
+engine, both netlists and parasitics, at each corner. On this build all 372
+sampled arcs of 31 ports agree within 3.7 ps, against a limit of 2% or 5 ps
+(``build/liberty_check/report.txt``).
+
+Latency and throughput
 ----------------------
 
-While ``CTRL.ENABLE`` is clear, or while the engine drains after it was
-cleared, ``in_hdr_ready`` is low and the engine takes no pass. Steer the pipe's
-traffic around the engine in that state. Aggregation holds a pipe for only part
-of the day, and the disabled state is the low-power state: every partition
-clock is stopped.
+The engine takes one pass in every ``pipe_clk`` cycle and returns its
+disposition five cycles after the edge that took it, with no stall. The
+testbench's ``workload`` run measures a latency of 5 cycles and 6,400 Gb/s over
+9,000 passes (sign-off check ``bench``, figures ``bench_latency_cycles`` and
+``bench_throughput_gbps``).
+
+Reset and enable
+----------------
+
+Both resets are active low. Each may be asserted at any time, alone or with
+the other, and the engine synchronizes each release in its own domain. Keep
+``scan_en`` and ``scan_mode`` low in functional mode. Drive ``ahb_hready``
+from the interconnect, which holds it high during reset as AHB-Lite requires,
+and never loop it straight back from ``ahb_hreadyout`` while the bus is in
+reset, because the address phase is captured in registers without reset.
+
+Bring the engine up as follows:
+
+#. Start both clocks with ``pipe_rst_n`` and ``fabric_rst_n`` asserted, and
+   release them in either order.
+#. Write ``JOB_MASK[j]`` for each job that you use, and clear the slots that
+   the jobs will use with ``SLOT_CMD`` CLEAR or CLEAR_ALL.
+#. Set ``CTRL.ENABLE``. About ten ``pipe_clk`` cycles after the pipe domain
+   receives it, the clock gates are open and ``in_hdr_ready`` rises.
+   ``STATUS.RUNNING`` follows within about seven ``fabric_clk`` cycles.
+#. Offer passes while ``in_hdr_ready`` is high.
+
+To stop the engine, clear ``CTRL.ENABLE``. ``in_hdr_ready`` falls at once, the
+passes already taken return their dispositions, and the gates close eight
+cycles later, which ``STATUS.STOPPED`` shows. Steer the pipe's traffic around
+the engine while it is disabled. The table, the counters, the configuration
+and slot commands stay live. After a ``pipe_rst_n`` alone, the register side
+sends the whole configuration again and the engine runs again if
+``CTRL.ENABLE`` is set. After a ``fabric_rst_n`` alone, the pipe domain keeps
+running on the configuration that it last received until you write the
+registers again. The interface specification, section Resets, gives every
+case.
+
+Power
+-----
+
+The abstract gives each supply 68 pins on M9 that run the full height of the
+engine (2.0 x 124.218 um). VDD and VSS alternate every 5.4 um, so each net has
+a strap every 10.8 um, the first VSS strap from x = 1.7 um and the first VDD
+strap from x = 7.1 um (``build/ina_engine/views/ina_engine.lef``). Connect your
+grid to these M9 straps. The abstract also lists short stubs on M1, M2, M6
+and M8, 18 to 40 nm deep, where rails and straps of the engine end at its west
+and east edges. They are not meant for a connection.
+
+Sign-off feeds the engine from an assumed bump grid (``flow/grid.mk``) of 16 um
+pads in three rows at y = 19.17, 62.37 and 105.57 um, 27 um apart along each
+row, starting at x = 13.5, 18.9 and 13.5 um. VDD and VSS alternate along each
+row and from row to row, which gives 41 VDD and 40 VSS pads, and every pad
+lies over M9 straps of its own net. If your bumps stand elsewhere, each must
+still land on straps of its net.
+
+The engine draws 430.5 mW at the workload with the SRAMs at 2.5 mW each
+(engine-signoff-3): eight partitions at 48.85 mW and 39.7 mW in the top's own
+cells, or about 0.61 A from the 0.7 V of the TT corner, some 15 mA a VDD pad.
+The static drop at that power is 1.10% on VDD and 1.39% on VSS inside the
+engine against the 2.2% allowed to it, and 0.50% inside each partition
+(engine-signoff-3, lane-signoff-2). Of the standard cells' 273.9 mW at full
+load, 12.08% remains when the engine is disabled and idle (power-idle-3).
 
 Test
 ----
 
-Tie ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode both
-are high, and the 21 chains of ``scan_in`` and ``scan_out`` shift at 100 MHz.
-Chains 0 to 7 pass through ``u_lane0`` to ``u_lane3`` and chains 8 to 15
-through ``u_lane4`` to ``u_lane7``, 2,524 flops each. Chains 16 to 19 hold the
-spine's pipe-domain flops (1,612 or 1,613 each) and chain 20 its 852
-register-domain flops, which shift on ``fabric_clk`` (run engine-route-4).
-Each chain inverts its data an even or odd number of times, as
-``make check-scan`` reports for each chain.
+Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` high, and ``scan_en``
+also opens every clock gate. Each chain ends in a lock-up latch. The
+partitions gate their chain outputs with ``scan_en``, so ``scan_out[15:0]``
+read zero in functional mode.
 
-Views
------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
 
-``make lane-final`` routes the partition and writes its GDS
-(``build/ina_lane/6_final.gds``), its abstract (``build/ina_lane/views/ina_lane.lef``)
-and its timing views at SS, TT and FF (``ina_lane_ss.lib``, ``ina_lane_tt.lib``,
-``ina_lane_ff.lib``), each written in a session of its own from constraints
-without a driving cell and with the partition's clock insertion in its arcs.
-Before the partition is routed, ``make place`` writes the same views from the
-placed partition without a clock tree, as estimates.
+   * - Chains
+     - Clock
+     - Contents
+   * - ``scan_in[7:0]``
+     - ``pipe_clk``
+     - Through ``u_lane0`` to ``u_lane3``, 2,524 flops each
+   * - ``scan_in[15:8]``
+     - ``pipe_clk``
+     - Through ``u_lane4`` to ``u_lane7``, 2,524 flops each
+   * - ``scan_in[19:16]``
+     - ``pipe_clk``
+     - Pipe-domain flops of the spine, 1,612, 1,612, 1,612 and 1,613
+   * - ``scan_in[20]``
+     - ``fabric_clk``
+     - Register-domain flops of the spine, 852
 
-``make top-gds`` writes the top's GDS (``build/ina_engine/6_final.gds``) with
-the routed partitions inside, and ``make top-views`` its abstract
-(``build/ina_engine/views/ina_engine.lef``), its timing views at SS, TT and FF
-(``ina_engine_ss.lib`` and so on) and each corner's parasitics, written the same
-way from the routed top. The routed netlist is ``build/ina_engine/6_final.v``
-with ``build/ina_lane/6_final.v`` for the partitions, and the constraints are
-``constraints/ina_engine.func.sdc`` and ``constraints/ina_engine.shift.sdc``.
-The SRAMs inside the partitions have only a typical timing view, so every
-figure of a path through them is an estimate.
+Each partition holds eight chains of 631 flops (``make lane-stitch``,
+``build/ina_lane/logs/5_1_stitch.log``), and the spine's chains come from
+``make top-stitch`` (``build/ina_engine/logs/5_1_stitch.log``). Chain ``k``
+leaves on ``scan_out[k]``. Each chain inverts its data an even or odd number
+of times, as ``make check-scan`` reports for each chain.
+
+Hand-off
+--------
+
+``make handoff`` gathers the routed levels into ``build/handoff`` and writes
+``manifest.txt`` there, with the size, SHA-256 and contents of each file. It
+builds no layout and refuses a file that is missing or older than the layout
+that it comes from, so run ``make lane-final``, ``make top-route``, ``make
+top-gds`` and ``make top-views`` first. ``make check-liberty`` then compares
+the timing models with flat timing, and fails on any sampled arc that is off,
+missing or unread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - Bytes
+     - Contents
+   * - ``gds/ina_engine.gds``
+     - 151,738,440
+     - The routed top with the eight routed partitions inside
+   * - ``gds/ina_lane.gds``
+     - 31,367,290
+     - The routed partition
+   * - ``lef/ina_engine.lef``
+     - 1,346,767
+     - Abstract of the top
+   * - ``lib/ina_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - 22,275,536, 21,539,333, 21,420,325
+     - Timing models, each written in a session of its own from the
+       functional constraints without driving cells, with the scan enable
+       free
+   * - ``netlist/ina_engine.v``, ``netlist/ina_lane.v``
+     - 31,701,355 and 5,702,664
+     - Routed gate netlists of the top and the partition
+   * - ``spef/ina_engine_{ss,tt,ff}.spef``
+     - 69,950,886 each
+     - Parasitics of the top
+   * - ``spef/ina_lane_{ss,tt,ff}.spef``
+     - 25,999,546 to 25,999,548
+     - Parasitics of the partition, which you read once for each copy
+   * - ``sdc/ina_engine.func.sdc``, ``.shift.sdc``
+     - 5,845 and 5,320
+     - Constraints of the top in functional and shift mode
+   * - ``sdc/ina_lane.func.sdc``, ``.shift.sdc``
+     - 2,250 and 1,733
+     - Constraints of the partition
+
+The sizes are those of the build described here (``make handoff``,
+``manifest.txt``). The kit has one set of
+extraction rules, so the three parasitics files of a level hold the same
+wires. The route stage writes the SS and FF files, and the TT file comes from
+the views session at TT. The SRAMs inside the partitions have only a typical
+timing view, so every figure of a path through them is an estimate.
+
+The constraints source the sign-off command's SDC helper for
+``at_mean_arrival``, which names the register whose clock arrival is nearest
+the mean as the reference of the budgets. Outside this project, replace those
+lines with your own clock reference.
+
+What is open
+------------
+
+The README lists what is open, one row for each item in ``signoff/pending``.
+The clock tree at TT is measured only by the project's clock check (mean
+late arrival and slew, above); the route stage and flat timing time SS and
+FF.

@@ -519,10 +519,10 @@ so one run gives the tap spread, insertion, skew and flat hold.
 Power
 -----
 
-The engine draws about 0.42 W at the workload (engine-signoff-2), and the
-partitions take 0.39 W of it on 70% of the die. A partition draws 48.4 mW,
-69 mA a rail on 8,020 um2, about 6 W/mm2, so the grid is sized from a
-partition's current and not from the die average of 4.6 W/mm2. The 3% static
+The engine draws 430.5 mW at the workload (engine-signoff-3), and the
+partitions take 390.8 mW of it on 70% of the die. A partition draws 48.8 mW,
+70 mA a rail on 8,020 um2, about 6 W/mm2, so the grid is sized from a
+partition's current and not from the die average of 4.7 W/mm2. The 3% static
 drop is shared as 0.8% in the partition and 2.2% in the top, and the grid
 above the spine keeps to about 1.4%, which leaves the spine's own rails a
 partition's share. Every grid was judged with the sign-off command's drop

@@ -67,3 +67,30 @@ those four checks, levels and record have no result from it. The project's
 clock check on the same layout (``make check-clocks``) passes: clock-pin slew
 47.3 ps at TT against 60 ps, and the port registers within 18.3 ps of the
 mean at FF against 32 ps.
+
+Levels, goals and record
+------------------------
+
+Since the whole run stopped in the audit, the checks that come after it ran
+on the same layouts with ``--only`` and a folder of their own, together with
+the checks whose figures they read (bench, size, placement, routing, power
+and slack):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  power        4 of 4 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for ina_engine: run once with --record, and commit it
+   figures: synth_cells=30347 die_area_um2=91609 cell_area_um2=7868.3 wire_length_um=4.3841e+05 power_mw=430.5
+            setup_slack_ns=0.015842 hold_slack_ns=0.006996 outline_aspect=5.8874
+
+The goals are die area 91,609 um2 (at most 95,000) and outline aspect 5.89
+(5.5 to 6.5), with throughput 6,400 Gb/s and latency 5 cycles. The levels
+check reads the partition's PASS (lane-signoff-2). ``runs/signoff.csv`` had
+no row for the top, since no earlier run of the top reached its record
+check, so the figures of this run were written into it, and the record check
+was run again on them (TOPRECORD). The engine draws 430.5 mW at the workload:
+eight partitions at 48.85 mW and 39.7 mW in the top's own cells.

@@ -13,3 +13,15 @@ ina_lane,setup_slack_ns,0.023291
 ina_lane,synth_cells,15950
 ina_lane,timed_endpoints,22520
 ina_lane,wire_length_um,137993
+ina_engine,bench_throughput_gbps,6400
+ina_engine,bench_latency_cycles,5
+ina_engine,synth_cells,30347
+ina_engine,die_area_um2,91609.1
+ina_engine,core_area_um2,91212.5
+ina_engine,cell_area_um2,7868.26
+ina_engine,wire_length_um,438412
+ina_engine,power_mw,430.497
+ina_engine,period_ns,0.64
+ina_engine,setup_slack_ns,0.015842
+ina_engine,hold_slack_ns,0.006996
+ina_engine,outline_aspect,5.88745
