@@ -92,5 +92,12 @@ The goals are die area 91,609 um2 (at most 95,000) and outline aspect 5.89
 check reads the partition's PASS (lane-signoff-2). ``runs/signoff.csv`` had
 no row for the top, since no earlier run of the top reached its record
 check, so the figures of this run were written into it, and the record check
-was run again on them (TOPRECORD). The engine draws 430.5 mW at the workload:
+was run again on them with the same checks in a folder of its own:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       13 of 13 items passed
+   SIGNOFF PARTIAL ina_engine (not signed off): 9 passed The engine draws 430.5 mW at the workload:
 eight partitions at 48.85 mW and 39.7 mW in the top's own cells.
