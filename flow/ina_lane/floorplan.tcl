@@ -173,8 +173,10 @@ foreach name $west {
 }
 puts "floorplan: [llength $west] pins on the west edge"
 
-# Insert taps and end caps, with rows kept clear of the SRAMs, and taps in the
-# strip rows, which the stock insertion leaves bare (flow/common/taps.tcl)
+# Insert taps and end caps, with rows kept clear of the SRAMs
+# The stock insertion leaves bare any row piece under 14 um beside a macro, so such a piece
+# of a strip gets its taps from flow/common/taps.tcl. At 10 um strips the end caps already
+# tap every strip row, and the script adds none.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x [um $halo] -halo_width_y [um $halo]
 source [file dirname [info script]]/../common/taps.tcl
