@@ -102,5 +102,6 @@ Hold into the partitions covers the ``ctl_`` paths into every copy, the nearest
 (``u_lane3`` and ``u_lane4``) and the farthest (``u_lane0`` and ``u_lane7``).
 
 Cell shares (``make check-targets``): hold buffers 4.69% of the partition's
-cell area, 5.95% of the top's (the 100 output buffers included) and 5.00%
-flat, SLVT none.
+cell area, 5.02% of the top's (the 100 output buffers included) and 4.77%
+flat, SLVT none. With the uncapped repair of the spine's outputs (1,436
+buffers) the top had read 5.95%.
