@@ -30,3 +30,4 @@ engine-ir-2,2026-12-21,ina_engine,placement,,,,,,,"grid trials on the placed top
 engine-route-5,2026-12-21,ina_engine,GDS,9.9,0.0,7.0,0,0,7868.3,"734.400 x 124.740 um, new grid, ECO stage: FF hold -11.0 to +7.0 ps, spine outputs held 30 ps more (100 buffers); tap spread 6.4 ps, flat 64 of 64, skew 25.6 ps and insertion 512.5 ps at SS"
 engine-signoff-3,2026-12-21,ina_engine,sign-off,,,,,0,,"whole run on engine-route-5: every finished check passes, ir 1.10% VDD and 1.39% VSS (failed only on its stale pending row); the constraint audit covered about 16 ports a minute and was stopped"
 power-idle-3,2026-12-21,ina_engine,power,,,,,,,"engine-route-5 with lane-route-5: idle 12.08% of full-load standard-cell power (33.1 of 273.9 mW at TT), enabled with no pass 84.15%"
+release-1.0,2026-12-22,ina_engine,sign-off,,,,,0,,"make signoff from a clean clone of 20e8da4: layouts byte-identical, ina_lane SIGNOFF PASS, the top passes every finished check and was stopped in the constraint audit; --release: ina_lane SIGNOFF PASS"
