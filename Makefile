@@ -4,7 +4,23 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# Speed grade: without GRADE every target builds release 1.0 at 1.5625 GHz;
+# GRADE=1750 builds the 1.75 GHz grade in build/1750 with its own constraints
+# (the plan, section Speed grade 1.75 GHz)
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_SUFFIX :=
 BUILD ?= build
+else ifeq ($(GRADE),1750)
+GRADE_SUFFIX := _1750
+BUILD ?= build/1750
+# Synthesis maps to RVT and LVT as in 1.0; from placement on, timing repair may also swap
+# SLVT in by slack, which keeps each cell's footprint and pins.
+VT_TAGS ?= RVT LVT SLVT
+SYNTH_VT_TAGS ?= RVT LVT
+else
+$(error GRADE is empty for release 1.0 or 1750 for the 1.75 GHz grade, not '$(GRADE)')
+endif
 THREADS ?= 4
 FOLD_LANES ?= 16
 
@@ -19,6 +35,7 @@ include flow/flat.mk
 include flow/power.mk
 include flow/clocks.mk
 include flow/handoff.mk
+include flow/grade.mk
 include model/model.mk
 
 .PHONY: all place test signoff clean

@@ -29,7 +29,7 @@ define flat_session
 mkdir -p $(FLAT)/$(1)_$(2) && \
 env $(FLAT_ENV) CORNER=$(1) MODE=$(2) LIB_FILES='$(FLAT_LIBS_$(1))' \
 	TOP_SPEF=$(FLAT_TOP)/6_final_$(1).spef PARTITION_SPEF=$(FLAT_PARTITION)/6_final_$(1).spef \
-	SDC_FILE=constraints/ina_engine.$(2).sdc FLAT_DIR=$(FLAT)/$(1)_$(2) \
+	SDC_FILE=constraints/ina_engine$(GRADE_SUFFIX).$(2).sdc FLAT_DIR=$(FLAT)/$(1)_$(2) \
 	/usr/bin/time -o $(FLAT)/$(1)_$(2)/time.txt -f '%e s %M kB' \
 	$(PNR) -log $(FLAT)/$(1)_$(2)/session.log flow/common/flat_timing.tcl 2>&1 | grep --line-buffered '^flat '
 endef

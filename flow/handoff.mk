@@ -2,7 +2,7 @@
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_FOLDERS := gds lef lib netlist spef sdc
-HANDOFF_SDC := $(sort $(wildcard constraints/*.sdc))
+HANDOFF_SDC := $(sort $(foreach level,ina_engine ina_lane,$(foreach mode,func shift,constraints/$(level)$(GRADE_SUFFIX).$(mode).sdc)))
 
 # Kit views of each corner
 HANDOFF_KIT_ss = $(SS_LIB_FILES)

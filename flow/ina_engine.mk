@@ -3,7 +3,7 @@
 ENGINE := $(BUILD)/ina_engine
 ENGINE_RTL := $(sort $(wildcard rtl/*.v))
 ENGINE_INCLUDES := $(sort $(wildcard rtl/*.vh))
-ENGINE_SDC := constraints/ina_engine.func.sdc
+ENGINE_SDC := constraints/ina_engine$(GRADE_SUFFIX).func.sdc
 ENGINE_FLOW_TCL := flow/common/read_design.tcl
 
 # The partition comes in as its abstract and its timing views
@@ -21,7 +21,7 @@ ENGINE_SYNTH_ENV = \
 	SYNTH_BLACKBOXES=ina_lane \
 	SYNTH_EFFORT=high \
 	SYNTH_GOAL=speed \
-	LIB_FILES='$(SS_LIB_FILES) $(ENGINE_LANE_LIB)' \
+	LIB_FILES='$(SYNTH_SS_LIB_FILES) $(ENGINE_LANE_LIB)' \
 	TECH_LEF='$(TECH_LEF)' \
 	CELL_LEFS='$(CELL_LEFS) $(ENGINE_LANE_LEF)' \
 	SDC_FILE='$(ENGINE_SDC)' \

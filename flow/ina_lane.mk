@@ -2,7 +2,7 @@
 
 LANE := $(BUILD)/ina_lane
 LANE_RTL := rtl/ina_sizing.vh rtl/ina_lane.v rtl/ina_fold_pair.v rtl/ina_sat_add.v rtl/ina_sram_128x64.v
-LANE_SDC := constraints/ina_lane.func.sdc
+LANE_SDC := constraints/ina_lane$(GRADE_SUFFIX).func.sdc
 
 # Kit views, slow corner for synthesis and placement
 # RVT goes first so that it gives the flops and buffers, LVT is there for speed.
@@ -26,6 +26,14 @@ TT_LIB_FILES ?= $(foreach vt,$(VT_TAGS),\
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) $(SRAM_LIB)
+# Synthesis takes the kit's views of its own threshold voltages, the same as every later stage
+# unless the speed grade names fewer
+SYNTH_SS_LIB_FILES ?= $(if $(SYNTH_VT_TAGS),$(foreach vt,$(SYNTH_VT_TAGS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) $(SRAM_LIB),$(SS_LIB_FILES))
 CELL_LEFS ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
 CELL_GDS ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
 
@@ -33,7 +41,7 @@ CELL_GDS ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)
 LANE_SYNTH_ENV = \
 	SYNTH_SOURCES='$(filter %.v,$(LANE_RTL))' \
 	SYNTH_PARAMETERS='FOLD_LANES=$(FOLD_LANES)' \
-	LIB_FILES='$(SS_LIB_FILES)' \
+	LIB_FILES='$(SYNTH_SS_LIB_FILES)' \
 	TECH_LEF='$(TECH_LEF)' \
 	CELL_LEFS='$(CELL_LEFS) $(SRAM_LEF)' \
 	SDC_FILE='$(LANE_SDC)' \

@@ -1,0 +1,57 @@
+# Timing of routed layouts at the 1.75 GHz grade's constraints, every failing endpoint sorted
+# into a path class (the plan, section Speed grade 1.75 GHz). By default it times release 1.0's
+# routed layouts, the grade's first run; GAP_LANE and GAP_TOP point it at other layouts.
+
+GAP_LANE ?= build/ina_lane
+GAP_TOP ?= build/ina_engine
+GAP ?= build/1750/gap
+GAP_LANE_SDC ?= constraints/ina_lane_1750.func.sdc
+GAP_TOP_SDC ?= constraints/ina_engine_1750.func.sdc
+GAP_SESSIONS := lane_ss_max lane_ff_min top_ss_max top_ff_min flat_ss_max flat_ff_min
+GAP_LIBS_ss = $(SS_LIB_FILES)
+GAP_LIBS_ff = $(FF_LIB_FILES)
+GAP_VIEW_ss = $(GAP_LANE)/views/ina_lane_ss.lib
+GAP_VIEW_ff = $(GAP_LANE)/views/ina_lane_ff.lib
+
+# $(1) level, $(2) corner, $(3) max or min
+define gap_session
+mkdir -p $(GAP)/$(1)_$(2)_$(3) && \
+env LEVEL=$(1) CORNER=$(2) DELAY=$(3) GAP_DIR=$(GAP)/$(1)_$(2)_$(3) \
+	LIB_FILES='$(GAP_LIBS_$(2)) $(if $(filter top,$(1)),$(GAP_VIEW_$(2)))' \
+	NETLISTS='$(if $(filter top,$(1)),,$(GAP_LANE)/6_final.v) $(if $(filter lane,$(1)),,$(GAP_TOP)/6_final.v)' \
+	TOP_SPEF=$(if $(filter lane,$(1)),$(GAP_LANE),$(GAP_TOP))/6_final_$(2).spef \
+	PARTITION_SPEF=$(GAP_LANE)/6_final_$(2).spef \
+	SDC_FILE=$(if $(filter lane,$(1)),$(GAP_LANE_SDC),$(GAP_TOP_SDC)) \
+	$(PNR) -log $(GAP)/$(1)_$(2)_$(3)/session.log scripts/grade_gap.tcl 2>&1 | grep --line-buffered '^gap '
+endef
+
+.PHONY: grade-gap
+grade-gap: override THREADS = 2
+grade-gap:
+	@for file in $(GAP_LANE)/6_final.v $(GAP_TOP)/6_final.v $(foreach c,ss ff,$(GAP_LANE)/6_final_$(c).spef $(GAP_TOP)/6_final_$(c).spef $(GAP_VIEW_$(c))); do \
+		test -s $$file || { echo "gap: $$file is missing"; exit 1; }; \
+	done
+	@pids=""; \
+	$(foreach s,$(GAP_SESSIONS),( $(call gap_session,$(word 1,$(subst _, ,$(s))),$(word 2,$(subst _, ,$(s))),$(word 3,$(subst _, ,$(s)))) ) & pids="$$pids $$!";) \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for s in $(GAP_SESSIONS); do \
+		test -s $(GAP)/$$s/classes.txt || { echo "gap: $$s failed"; tail -5 $(GAP)/$$s/session.log; status=1; continue; }; \
+		echo "== $$s"; cat $(GAP)/$$s/classes.txt; \
+	done; \
+	exit $$status
+
+# Arrival of the control bits at each partition against its registers' mean clock arrival,
+# latest at SS and earliest at FF, flat on routed layouts
+.PHONY: grade-ctl-arrival
+grade-ctl-arrival: override THREADS = 4
+grade-ctl-arrival:
+	@mkdir -p $(GAP)
+	@pids=""; \
+	$(foreach c,ss ff,( env CORNER=$(c) LIB_FILES='$(GAP_LIBS_$(c))' TOP_NETLIST=$(GAP_TOP)/6_final.v \
+		PARTITION_NETLIST=$(GAP_LANE)/6_final.v TOP_SPEF=$(GAP_TOP)/6_final_$(c).spef \
+		PARTITION_SPEF=$(GAP_LANE)/6_final_$(c).spef SDC_FILE=$(GAP_TOP_SDC) OUT_FILE=$(GAP)/ctl_arrival_$(c).txt \
+		$(PNR) -log $(GAP)/ctl_arrival_$(c).log scripts/ctl_arrival.tcl 2>&1 | grep '^ctl arrival' ) & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for c in ss ff; do test -s $(GAP)/ctl_arrival_$$c.txt || { echo "ctl arrival: $$c failed"; tail -5 $(GAP)/ctl_arrival_$$c.log; status=1; continue; }; \
+		echo "== $$c"; cat $(GAP)/ctl_arrival_$$c.txt; done; exit $$status
