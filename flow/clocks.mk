@@ -24,6 +24,11 @@ CLOCK_SLEW_CORNER ?= tt
 PORT_SKEW_PERCENT ?= 5
 PORT_SKEW_FLOOR ?= 30
 
+# A grade must keep release 1.0's clock arrivals at SS and FF, since the chip's clock tree is balanced for 1.0
+CLOCKS_REFERENCE ?= build/clocks
+CLOCKS_ARRIVAL_LIMIT ?= 5
+CLOCKS_SELFTEST ?= $(BUILD)/clocks_selftest
+
 CLOCKS_ENV = \
 	CHECKPOINT=$(CLOCKS_LAYOUT)/6_final.odb \
 	SDC_FILE=$(CLOCKS_SDC) \
@@ -69,7 +74,7 @@ check-clocks: $(foreach corner,$(CLOCKS_EXTRACTED),$(CLOCKS)/6_final_$(corner).s
 		test -s $(call clocks_spef,$(corner)) || { echo "clocks: $(call clocks_spef,$(corner)) is missing"; exit 1; }; \
 		test ! $(CLOCKS_LAYOUT)/6_final.odb -nt $(call clocks_spef,$(corner)) \
 			|| { echo "clocks: $(CLOCKS_LAYOUT)/6_final.odb is newer than $(call clocks_spef,$(corner))"; exit 1; };)
-	@for corner in $(CLOCKS_CORNERS); do mkdir -p $(CLOCKS)/$$corner; rm -f $(CLOCKS)/$$corner/rows.txt $(CLOCKS)/$$corner/summary.txt; done
+	@for corner in $(CLOCKS_CORNERS); do mkdir -p $(CLOCKS)/$$corner; rm -f $(CLOCKS)/$$corner/rows.txt $(CLOCKS)/$$corner/summary.txt $(CLOCKS)/$$corner/arrivals.txt; done
 	@echo "clocks: $(words $(CLOCKS_CORNERS)) sessions of $(CLOCKS_THREADS) threads on $(CLOCKS_LAYOUT)/6_final.odb, logs in $(CLOCKS)"
 	@pids=""; \
 	$(foreach corner,$(CLOCKS_CORNERS),( $(call clocks_session,$(corner)) ) & pids="$$pids $$!";) \
@@ -84,5 +89,32 @@ check-clocks: $(foreach corner,$(CLOCKS_EXTRACTED),$(CLOCKS)/6_final_$(corner).s
 		| column -t | tee $(CLOCKS)/table.txt; \
 	grep -q ' FAIL$$' $(CLOCKS)/table.txt && status=1; \
 	for corner in $(CLOCKS_CORNERS); do echo "clocks: $$corner took $$(tail -1 $(CLOCKS)/$$corner/time.txt 2>/dev/null)"; done; \
+	$(if $(GRADE),python3 scripts/compare_clock_arrivals.py $(CLOCKS_REFERENCE) $(CLOCKS) --limit $(CLOCKS_ARRIVAL_LIMIT) || status=1;) \
 	if [ $$status = 0 ]; then echo "clocks: passed"; else echo "clocks: FAILED"; fi; \
 	exit $$status
+
+# Compare the reference with itself, then with a copy whose first SS register is 6 ps late
+.PHONY: check-clocks-selftest
+check-clocks-selftest:
+	@for corner in ss ff; do \
+		test -s $(CLOCKS_REFERENCE)/$$corner/arrivals.txt || { echo "clocks selftest: $(CLOCKS_REFERENCE)/$$corner/arrivals.txt is missing"; exit 1; }; \
+	done
+	@echo "clocks selftest: $(CLOCKS_REFERENCE) against itself"
+	@python3 scripts/compare_clock_arrivals.py $(CLOCKS_REFERENCE) $(CLOCKS_REFERENCE) --limit $(CLOCKS_ARRIVAL_LIMIT) \
+		|| { echo "clocks selftest: FAILED, $(CLOCKS_REFERENCE) differs from itself"; exit 1; }
+	@rm -rf $(CLOCKS_SELFTEST)
+	@for corner in ss ff; do mkdir -p $(CLOCKS_SELFTEST)/$$corner; cp $(CLOCKS_REFERENCE)/$$corner/arrivals.txt $(CLOCKS_SELFTEST)/$$corner; done
+	@register=$$(awk '$$1 == "register" { print $$3; exit }' $(CLOCKS_REFERENCE)/ss/arrivals.txt); \
+	test -n "$$register" || { echo "clocks selftest: $(CLOCKS_REFERENCE)/ss/arrivals.txt has no register"; exit 1; }; \
+	REGISTER="$$register" awk '$$1 == "register" && $$3 == ENVIRON["REGISTER"] { $$5 = sprintf("%.3f", $$5 + 6) } { print }' \
+		$(CLOCKS_REFERENCE)/ss/arrivals.txt > $(CLOCKS_SELFTEST)/ss/arrivals.txt; \
+	echo "clocks selftest: $(CLOCKS_SELFTEST) with $$register moved by 6 ps at ss"; \
+	status=0; \
+	python3 scripts/compare_clock_arrivals.py $(CLOCKS_REFERENCE) $(CLOCKS_SELFTEST) --limit $(CLOCKS_ARRIVAL_LIMIT) \
+		> $(CLOCKS_SELFTEST)/compare.txt 2>&1 || status=$$?; \
+	cat $(CLOCKS_SELFTEST)/compare.txt; \
+	if [ $$status = 1 ] && grep 'FAIL register' $(CLOCKS_SELFTEST)/compare.txt | grep -qF " $$register "; then \
+		echo "clocks selftest: passed, the comparison failed on $$register"; \
+	else \
+		echo "clocks selftest: FAILED, the comparison exited $$status without naming $$register"; exit 1; \
+	fi

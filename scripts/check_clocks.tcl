@@ -291,6 +291,10 @@ set floor $::env(PORT_SKEW_FLOOR)
 set rows {}
 set table [open $out/registers.txt w]
 puts $table [format "%-11s %-64s %8s %8s %8s %8s %8s %8s  %s" clock "clock pin" "tree min" "tree max" early late "off early" "off late" port]
+set arrivals [open $out/arrivals.txt w]
+puts $arrivals "# $corner: register lines give clock, clock pin, port and late arrival in ps (max rise arrival, plus the\
+    view's max_clock_tree_path at a partition), mean lines give clock, clock pins and clock_late_mean_ps of the table,\
+    the late mean over all the clock's pins"
 foreach clock [all_clocks] {
     set name [get_name $clock]
     if {![dict exists $measured $name]} {
@@ -319,6 +323,7 @@ foreach clock [all_clocks] {
         set all [lmap figures [dict values [dict get $measured $name]] {expr {[lindex $figures $index] + [lindex $figures $inside]}}]
         dict set mean $side [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
     }
+    puts $arrivals [format "mean %s %d %.3f" $name [dict size [dict get $measured $name]] [dict get $mean late]]
     set period [get_property $clock period]
     set limit [expr {max($period * $share / 100.0, $floor)}]
     if {![dict exists $port_registers $name]} {
@@ -328,12 +333,14 @@ foreach clock [all_clocks] {
     }
     set insertions {}
     set listed {}
+    set registers {}
     set worst_offset -1.0
     dict for {pin port} [dict get $port_registers $name] {
         lassign [dict get $measured $name $pin] slew early late shortest longest
         set early [expr {$early + $shortest}]
         set late [expr {$late + $longest}]
         lappend insertions $late
+        lappend registers [format "register %s %s %s %.3f" $name $pin $port $late]
         foreach side {early late} arrival [list $early $late] {
             set offset [expr {$arrival - [dict get $mean $side]}]
             dict set offsets $side $offset
@@ -349,6 +356,7 @@ foreach clock [all_clocks] {
     foreach line [lsort -real -decreasing -index 0 $listed] {
         puts $table [lindex $line 1]
     }
+    puts $arrivals [join [lsort $registers] \n]
     lassign $worst worst_signed worst_side worst_pin
     set count [llength $insertions]
     set low [tcl::mathfunc::min {*}$insertions]
@@ -365,6 +373,7 @@ foreach clock [all_clocks] {
         $low $port_mean $high [dict get $mean late] $worst_signed $worst_side $limit]]
 }
 close $table
+close $arrivals
 
 # Write one row a clock, failed by its own figures or by the corner's
 set channel [open $out/rows.txt w]

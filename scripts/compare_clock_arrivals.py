@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Clock arrivals against a reference check"""
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+# Names listed for each kind of problem before the rest are only counted
+SHOWN = 20
+
+
+class ArrivalsError(Exception):
+    pass
+
+
+def read_arrivals(path):
+    """Header line, mean arrival and pin count of each clock, and arrival and port of each register."""
+    try:
+        lines = path.read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise ArrivalsError(f"cannot read {path}: {getattr(error, 'strerror', None) or error}")
+    if not lines or not lines[0].startswith("#"):
+        raise ArrivalsError(f"{path} has no header line")
+    means = {}
+    registers = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "mean" and len(fields) == 4:
+            key, table, extra = fields[1], means, fields[2]
+        elif fields[0] == "register" and len(fields) == 5:
+            key, table, extra = (fields[1], fields[2]), registers, fields[3]
+        else:
+            raise ArrivalsError(f"{path} line {number} is neither a mean nor a register: {line.strip()}")
+        try:
+            value = float(fields[-1])
+        except ValueError:
+            value = math.nan
+        if not math.isfinite(value):
+            raise ArrivalsError(f"{path} line {number} gives no arrival: {line.strip()}")
+        if key in table:
+            raise ArrivalsError(f"{path} line {number} repeats {' '.join(key) if isinstance(key, tuple) else key}")
+        table[key] = (value, extra)
+    if not means:
+        raise ArrivalsError(f"{path} gives no mean arrival")
+    if not registers:
+        raise ArrivalsError(f"{path} gives no port register")
+    return lines[0], means, registers
+
+
+def show(prefix, items, problems):
+    for item in items[:SHOWN]:
+        print(f"{prefix}: FAIL {item}", flush=True)
+    if len(items) > SHOWN:
+        print(f"{prefix}: FAIL and {len(items) - SHOWN} more", flush=True)
+    problems.extend(items)
+
+
+def compare_corner(corner, reference_dir, checked_dir, limit):
+    prefix = f"arrivals {corner}"
+    problems = []
+
+    # Read both files
+    files = []
+    for folder in (reference_dir, checked_dir):
+        path = folder / corner / "arrivals.txt"
+        print(f"{prefix}: reading {path}", flush=True)
+        try:
+            files.append(read_arrivals(path))
+        except ArrivalsError as error:
+            show(prefix, [str(error)], problems)
+    if len(files) < 2:
+        return problems
+    (reference_header, reference_means, reference_registers), (checked_header, checked_means, checked_registers) = files
+    if reference_header != checked_header:
+        show(prefix, [f"the files define their arrivals differently: '{reference_header}' against '{checked_header}'"],
+             problems)
+
+    # Match clocks and registers by name
+    for clocks, side in ((reference_means.keys() - checked_means.keys(), "reference only"),
+                         (checked_means.keys() - reference_means.keys(), "checked only")):
+        show(prefix, [f"clock {clock} in the {side}" for clock in sorted(clocks)], problems)
+    for names, side in ((reference_registers.keys() - checked_registers.keys(), "reference only"),
+                        (checked_registers.keys() - reference_registers.keys(), "checked only")):
+        show(prefix, [f"register {clock} {pin} in the {side}" for clock, pin in sorted(names)], problems)
+
+    # Compare the mean of each clock
+    mean_differences = []
+    over = []
+    for clock in sorted(reference_means.keys() & checked_means.keys()):
+        (reference, reference_pins), (checked, checked_pins) = reference_means[clock], checked_means[clock]
+        difference = checked - reference
+        mean_differences.append(f"{clock} {difference:+.3f} ps")
+        print(f"{prefix}: {clock} mean {reference:.3f} ps over {reference_pins} pins, checked {checked:.3f} ps "
+              f"over {checked_pins} pins", flush=True)
+        if abs(difference) > limit:
+            over.append(f"{clock} mean moved {difference:+.3f} ps, over {limit:g} ps")
+
+    # Compare the registers of both
+    shared = sorted(reference_registers.keys() & checked_registers.keys())
+    differences = [(checked_registers[key][0] - reference_registers[key][0], key) for key in shared]
+    over += [f"register {clock} {pin} (port {checked_registers[(clock, pin)][1]}) moved {difference:+.3f} ps, "
+             f"over {limit:g} ps"
+             for difference, (clock, pin) in sorted(differences, key=lambda item: -abs(item[0]))
+             if abs(difference) > limit]
+    show(prefix, over, problems)
+
+    # Summarize the corner
+    if differences:
+        largest, (clock, pin) = max(differences, key=lambda item: abs(item[0]))
+        average = sum(difference for difference, _ in differences) / len(differences)
+        print(f"{prefix}: {len(differences)} registers compared, largest difference {largest:+.3f} ps at {clock} {pin}, "
+              f"mean difference {average:+.3f} ps, difference of the mean {', '.join(mean_differences) or '-'}, "
+              f"limit {limit:g} ps", flush=True)
+    else:
+        show(prefix, ["no register to compare"], problems)
+    print(f"{prefix}: {'FAILED, %d problem%s' % (len(problems), 's' * (len(problems) != 1)) if problems else 'passed'}", flush=True)
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the port registers' clock arrivals and the mean arrival "
+                                                 "of two clock checks, corner by corner.")
+    parser.add_argument("reference", type=Path, help="folder of the reference check, such as build/clocks")
+    parser.add_argument("checked", type=Path, help="folder of the check to compare")
+    parser.add_argument("--limit", type=float, default=5.0, help="largest difference allowed, in ps (default 5)")
+    parser.add_argument("--corners", nargs="+", default=["ss", "ff"], help="corners to compare (default ss ff)")
+    args = parser.parse_args()
+    if not math.isfinite(args.limit) or args.limit < 0:
+        parser.error(f"--limit must be a number of ps, not {args.limit}")
+
+    print(f"arrivals: {args.checked} against {args.reference}, limit {args.limit:g} ps", flush=True)
+    failed = []
+    for corner in args.corners:
+        if compare_corner(corner, args.reference, args.checked, args.limit):
+            failed.append(corner)
+    print(f"arrivals: {'FAILED at ' + ' '.join(failed) if failed else 'passed'}", flush=True)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
