@@ -18,6 +18,16 @@ BUILD ?= build/1750
 # SLVT in by slack, which keeps each cell's footprint and pins.
 VT_TAGS ?= RVT LVT SLVT
 SYNTH_VT_TAGS ?= RVT LVT
+# The partition keeps 1.0's outline, 77.76 x 103.14 um, whatever synthesis gives.
+LANE_CORE_ROWS ?= 380
+# Its control inputs get a port buffer, since their hold cells are gone.
+LANE_BUFFERED_INPUTS ?= ctl_*
+# Its clock arrivals must stay within 5 ps of 1.0's, so setup repair moves no clock.
+LANE_FIXED_CLOCK ?= 1
+# The top keeps 1.0's spine width, and so its die and pins, whatever synthesis gives.
+ENGINE_SPINE_WIDTH ?= 61.344
+# The top's ECO also mends setup on the spine's pipe outputs as flat timing sees it.
+ENGINE_PORT_SETUP_OFFSET ?= 45
 else
 $(error GRADE is empty for release 1.0 or 1750 for the 1.75 GHz grade, not '$(GRADE)')
 endif
@@ -36,6 +46,7 @@ include flow/power.mk
 include flow/clocks.mk
 include flow/handoff.mk
 include flow/grade.mk
+include flow/dropin.mk
 include model/model.mk
 
 .PHONY: all place test signoff clean

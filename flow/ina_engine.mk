@@ -55,7 +55,7 @@ ENGINE_PNR_ENV = \
 	DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*' \
 	PLACE_DENSITY=0.60 \
 	MAX_WIRE_LENGTH=80 \
-	$(GRID_ENV)
+	$(GRID_ENV)$(if $(ENGINE_SPINE_WIDTH), SPINE_FIXED_WIDTH=$(ENGINE_SPINE_WIDTH))
 
 # The stages from the clock tree on time both corners in each session
 # HOLD_CELLS are the delay cells that hold repair may use despite DONT_USE.
@@ -117,7 +117,8 @@ ENGINE_ROUTE_ENV = \
 # The spine's pipe outputs are held to this much more hold, what the derates take from them
 # when timed flat (the plan, section Clock tree).
 ENGINE_ECO_ENV = \
-	PORT_HOLD_OFFSET=30
+	PORT_HOLD_OFFSET=30 \
+	$(if $(ENGINE_PORT_SETUP_OFFSET),PORT_SETUP_OFFSET=$(ENGINE_PORT_SETUP_OFFSET) ECO_SETUP_MARGIN=5 ECO_MORE_ROUNDS=1)
 
 # Clock tree report, with the specification's targets as its limits
 ENGINE_CLOCK_ENV = \

@@ -68,7 +68,10 @@ LANE_PNR_ENV = \
 	UTILIZATION=63 \
 	STRIP_WIDTH=10 \
 	PLACE_DENSITY=0.70 \
-	DONT_USE='*x1p*_ASAP7* *xp*_ASAP7*'
+	DONT_USE='*x1p*_ASAP7* *xp*_ASAP7*' \
+	$(if $(LANE_CORE_ROWS),CORE_ROWS=$(LANE_CORE_ROWS)) \
+	$(if $(LANE_BUFFERED_INPUTS),BUFFERED_INPUTS='$(LANE_BUFFERED_INPUTS)' INPUT_BUFFER=BUFx2_ASAP7_75t_R) \
+	$(if $(LANE_FIXED_CLOCK),FIXED_CLOCK=1)
 
 # Settings of the stages after placement, which time two corners in each session
 # HOLD_CELLS are the delay cells that hold repair may use despite DONT_USE.

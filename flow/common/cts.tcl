@@ -10,6 +10,12 @@ set reports $::env(REPORTS_DIR)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 
+# Keep the clock tree out of setup repair where the clock arrivals are fixed
+set setup_repair_options {}
+if {[info exists ::env(FIXED_CLOCK)]} {
+    set setup_repair_options -skip_last_gasp
+}
+
 # Estimate clock wires on the layer that carries them
 # The platform's clock wire value is that of the lowest layers, more than twice
 # the resistance of the upper layers on which the tree is routed.
@@ -34,6 +40,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Buffer the named input ports
+# Inputs whose hold the partition no longer pads would otherwise meet logic at the pin. They are
+# buffered once the tree is built, so that the tree sees the placement that timing was judged on.
+if {[info exists ::env(BUFFERED_INPUTS)]} {
+    foreach port [get_ports $::env(BUFFERED_INPUTS)] {
+        insert_buffer -net [get_nets -of_objects $port] -buffer_cell $::env(INPUT_BUFFER) \
+            -buffer_name input_[regsub -all {[][]} [get_name $port] _] -net_name input_[regsub -all {[][]} [get_name $port] _]
+    }
+}
+
 # Repair slew and load, with the shift enable freed as in placement
 set held [get_ports -quiet scan_en]
 if {[llength $held]} {
@@ -49,7 +65,7 @@ if {[llength $held]} {
 # loss that flat timing at the top adds to the partition's paths.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_repair_options
 
 # Free the delay cells for hold repair alone
 # The platform's *xp* bar also takes the HB delay cells, which give about twice

@@ -10,6 +10,12 @@ set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
+
+# Keep the clock tree out of setup repair where the clock arrivals are fixed
+set setup_repair_options {}
+if {[info exists ::env(FIXED_CLOCK)]} {
+    set setup_repair_options -skip_last_gasp
+}
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # Time the clock through its tree
@@ -37,7 +43,7 @@ if {[llength $held]} {
     set_case_analysis 0 $held
 }
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_repair_options
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)

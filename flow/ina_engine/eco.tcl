@@ -39,8 +39,12 @@ set before [measure]
 # Repair timing on the extracted wires, and route the changes
 # On the extracted wires the fast corner's short port paths come out some 10 ps worse for hold
 # than on the global routes, so hold is mended once more where the wires are known.
+set routed_repair_options {}
+if {[info exists ::env(ECO_MORE_ROUNDS)]} {
+    set routed_repair_options -more_rounds
+}
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -route_args [list -or_seed $::env(ROUTE_SEED)]
+    -route_args [list -or_seed $::env(ROUTE_SEED)] {*}$routed_repair_options
 
 # Mend hold on the spine's pipe outputs as flat timing sees it
 # The port budgets count from the register nearest the mean clock arrival. Timed flat, that
@@ -75,6 +79,26 @@ puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] hold cells on th
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $::env(ROUTE_SEED) -verbose 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Mend setup on the spine's pipe outputs as flat timing sees it
+# The same reference register costs the outputs about as much setup flat as it costs them hold,
+# which matters at the speed grade's period. Their budgets are tightened by that much, every
+# other output keeps its own, and the constraints are read again afterwards.
+if {[info exists ::env(PORT_SETUP_OFFSET)]} {
+    set outside [at_mean_arrival pipe_clk]
+    set_output_delay {*}$outside -max [expr {300 + $::env(PORT_SETUP_OFFSET)}] [get_ports {out_disp_valid out_disp[*]}]
+    set_output_delay {*}$outside -max [expr {225 + $::env(PORT_SETUP_OFFSET)}] [get_ports in_hdr_ready]
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    set cells_before [llength [$block getInsts]]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+    detailed_placement
+    global_route -end_incremental
+    puts "eco: setup repair on the outputs, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $::env(ROUTE_SEED) -verbose 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
 
 # Trim the spine's tap on the extracted wires
 # The folded spine branch runs through the crowded spine, and its detailed route came out some

@@ -76,6 +76,11 @@ set needed_gap [expr {$spine_area / ($::env(SPINE_UTILIZATION) / 100.0) / $core_
 set width_step [expr {round(0.432 * $dbu)}]
 set spine_width [expr {max(round($::env(SPINE_WIDTH) * $dbu), round($needed_gap) - 2 * $channel)}]
 set spine_width [expr {(($spine_width + $width_step - 1) / $width_step) * $width_step}]
+
+# Keep a spine width that is already fixed, such as the drop-in speed grade's
+if {[info exists ::env(SPINE_FIXED_WIDTH)]} {
+    set spine_width [expr {round($::env(SPINE_FIXED_WIDTH) * $dbu)}]
+}
 set order {u_lane0 MY u_lane1 R0 u_lane2 MY u_lane3 R0 spine {} u_lane4 MY u_lane5 R0 u_lane6 MY u_lane7 R0}
 set x 0
 set places {}

@@ -69,6 +69,11 @@ set utilization [expr {$::env(UTILIZATION) / 100.0}]
 set width [snap_up [expr {$columns * ($strip_min + 2 * $halo + $sram_width)}] $width_grid]
 set core_height [snap_up [to_dbu [expr {($cell_area + $sram_area) / $utilization / [um $width]}]] \
     [expr {2 * $row_height}]]
+
+# Keep an outline that is already fixed, such as the drop-in speed grade's
+if {[info exists ::env(CORE_ROWS)]} {
+    set core_height [expr {$::env(CORE_ROWS) * $row_height}]
+}
 set height [expr {$core_height + 2 * $row_height}]
 puts [format "floorplan: cells %.1f um2, %d SRAMs %.1f um2, %.0f%% over the core" \
     $cell_area [llength $srams] $sram_area $::env(UTILIZATION)]
