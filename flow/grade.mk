@@ -55,3 +55,24 @@ grade-ctl-arrival:
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for c in ss ff; do test -s $(GAP)/ctl_arrival_$$c.txt || { echo "ctl arrival: $$c failed"; tail -5 $(GAP)/ctl_arrival_$$c.log; status=1; continue; }; \
 		echo "== $$c"; cat $(GAP)/ctl_arrival_$$c.txt; done; exit $$status
+
+# The same for the slice inputs, and the top's share of each slice output
+.PHONY: grade-slice-arrival
+grade-slice-arrival: override THREADS = 3
+grade-slice-arrival:
+	@mkdir -p $(GAP)
+	@( env CORNER=ss LIB_FILES='$(GAP_LIBS_ss)' TOP_NETLIST=$(GAP_TOP)/6_final.v INPUT_PINS='in_slice*' \
+		PARTITION_NETLIST=$(GAP_LANE)/6_final.v TOP_SPEF=$(GAP_TOP)/6_final_ss.spef \
+		PARTITION_SPEF=$(GAP_LANE)/6_final_ss.spef SDC_FILE=$(GAP_TOP_SDC) OUT_FILE=$(GAP)/in_slice_arrival_ss.txt \
+		$(PNR) -log $(GAP)/in_slice_arrival_ss.log scripts/ctl_arrival.tcl 2>&1 | grep '^ctl arrival' ) & \
+	( env CORNER=ff LIB_FILES='$(GAP_LIBS_ff)' TOP_NETLIST=$(GAP_TOP)/6_final.v INPUT_PINS='in_slice*' \
+		PARTITION_NETLIST=$(GAP_LANE)/6_final.v TOP_SPEF=$(GAP_TOP)/6_final_ff.spef \
+		PARTITION_SPEF=$(GAP_LANE)/6_final_ff.spef SDC_FILE=$(GAP_TOP_SDC) OUT_FILE=$(GAP)/in_slice_arrival_ff.txt \
+		$(PNR) -log $(GAP)/in_slice_arrival_ff.log scripts/ctl_arrival.tcl 2>&1 | grep '^ctl arrival' ) & \
+	( env CORNER=ss LIB_FILES='$(GAP_LIBS_ss)' TOP_NETLIST=$(GAP_TOP)/6_final.v OUTPUT_PINS='out_slice*' \
+		PARTITION_NETLIST=$(GAP_LANE)/6_final.v TOP_SPEF=$(GAP_TOP)/6_final_ss.spef \
+		PARTITION_SPEF=$(GAP_LANE)/6_final_ss.spef SDC_FILE=$(GAP_TOP_SDC) OUT_FILE=$(GAP)/out_slice_share_ss.txt \
+		$(PNR) -log $(GAP)/out_slice_share_ss.log scripts/ctl_arrival.tcl 2>&1 | grep '^ctl arrival' ) & \
+	wait; status=0; \
+	for f in in_slice_arrival_ss in_slice_arrival_ff out_slice_share_ss; do test -s $(GAP)/$$f.txt || { echo "slice arrival: $$f failed"; tail -5 $(GAP)/$$f.log; status=1; continue; }; \
+		echo "== $$f"; cat $(GAP)/$$f.txt; done; exit $$status

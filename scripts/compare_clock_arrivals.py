@@ -2,6 +2,7 @@
 """Clock arrivals against a reference check"""
 
 import argparse
+import fnmatch
 import math
 import sys
 from pathlib import Path
@@ -58,7 +59,7 @@ def show(prefix, items, problems):
     problems.extend(items)
 
 
-def compare_corner(corner, reference_dir, checked_dir, limit):
+def compare_corner(corner, reference_dir, checked_dir, limit, skip_ports=()):
     prefix = f"arrivals {corner}"
     problems = []
 
@@ -74,6 +75,15 @@ def compare_corner(corner, reference_dir, checked_dir, limit):
     if len(files) < 2:
         return problems
     (reference_header, reference_means, reference_registers), (checked_header, checked_means, checked_registers) = files
+
+    # Leave out the registers of the ports named
+    for registers in (reference_registers, checked_registers):
+        skipped = [key for key, (_, port) in registers.items()
+                   if any(fnmatch.fnmatchcase(port, pattern) for pattern in skip_ports)]
+        for key in skipped:
+            del registers[key]
+    if skip_ports:
+        print(f"{prefix}: registers of {' '.join(skip_ports)} left out", flush=True)
     if reference_header != checked_header:
         show(prefix, [f"the files define their arrivals differently: '{reference_header}' against '{checked_header}'"],
              problems)
@@ -127,6 +137,7 @@ def main():
     parser.add_argument("checked", type=Path, help="folder of the check to compare")
     parser.add_argument("--limit", type=float, default=5.0, help="largest difference allowed, in ps (default 5)")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"], help="corners to compare (default ss ff)")
+    parser.add_argument("--skip-ports", nargs="+", default=[], help="port patterns whose registers are left out")
     args = parser.parse_args()
     if not math.isfinite(args.limit) or args.limit < 0:
         parser.error(f"--limit must be a number of ps, not {args.limit}")
@@ -134,7 +145,7 @@ def main():
     print(f"arrivals: {args.checked} against {args.reference}, limit {args.limit:g} ps", flush=True)
     failed = []
     for corner in args.corners:
-        if compare_corner(corner, args.reference, args.checked, args.limit):
+        if compare_corner(corner, args.reference, args.checked, args.limit, args.skip_ports):
             failed.append(corner)
     print(f"arrivals: {'FAILED at ' + ' '.join(failed) if failed else 'passed'}", flush=True)
     return 1 if failed else 0

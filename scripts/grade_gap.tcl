@@ -43,7 +43,11 @@ set classes {
     fold_loop       *                               *u_pair.sum_q*
     header_copies   in_hdr*                         *
     occupancy_read  *read_slot_q1*                  *
-    slot_command    *u_cmd_receive.slot*            *
+    slot_command    *u_cmd_receive.*                *u_occupancy.*
+    slot_command    *u_cmd_receive.*                *u_cmd_receive.*
+    table_write     *u_occupancy.*_q2*              *u_occupancy.entry*
+    disposition     *                               out_disp*
+    reset           *u_pipe_reset.*                 *
     out_slice       *                               out_slice*
     in_slice        in_slice*                       *
     scan            scan_in*                        *

@@ -37,7 +37,7 @@ signoff_step() {
     step "$name" signoff "$@"
 }
 
-for level in ina_lane ina_engine; do
+for level in ina_lane ina_engine ina_lane_1750 ina_engine_1750; do
     signoff_step "$level-function" run "signoff/$level.toml" --only "$SIGNOFF_FUNCTION" --out "$out/$level-function"
 done
 
@@ -57,6 +57,29 @@ step floorplan make check-floorplan
 step targets make check-targets
 step xcheck make check-x
 step scan make check-scan
+
+# The 1.75 GHz grade, built and checked as release 1.0, and compared with it
+grade=1750
+gbuild=build/$grade
+step lane-flow-$grade make lane-final lane-views sram-power-view GRADE=$grade THREADS="$THREADS"
+step top-flow-$grade make top-route GRADE=$grade THREADS="$THREADS"
+step clocks-$grade make check-clocks GRADE=$grade
+step power-sources-$grade python3 scripts/power_sources.py $gbuild/ina_engine/6_final.def $gbuild/ina_lane/views/ina_lane.lef \
+    --lane-config signoff/ina_lane_$grade.toml --engine-config signoff/ina_engine_$grade.toml --check
+step lane-equiv-$grade make lane-equiv GRADE=$grade THREADS="$THREADS"
+step top-equiv-$grade make top-equiv GRADE=$grade THREADS="$THREADS"
+signoff_step ina_lane_$grade-routed run signoff/ina_lane_$grade.toml --only routing,slack,electrical --out "$out/ina_lane_$grade-routed"
+step top-routed-$grade python3 scripts/check_routed.py ina_engine $gbuild/ina_engine/reports
+signoff_step ina_lane_$grade-early run signoff/ina_lane_$grade.toml --early $gbuild/ina_lane/5_place.def --out "$out/ina_lane_$grade-early"
+signoff_step ina_engine_$grade-early run signoff/ina_engine_$grade.toml --early $gbuild/ina_engine/5_1_stitch.def --out "$out/ina_engine_$grade-early"
+step floorplan-$grade make check-floorplan GRADE=$grade
+step targets-$grade make check-targets GRADE=$grade
+step scan-$grade make check-scan GRADE=$grade
+step top-views make top-views THREADS="$THREADS"
+step top-views-$grade make top-views GRADE=$grade THREADS="$THREADS"
+step dropin-$grade make check-dropin GRADE=$grade
+step dropin-selftest make check-dropin-selftest
+step clocks-selftest make check-clocks-selftest
 
 echo
 if [ "$failed" -gt 0 ]; then
