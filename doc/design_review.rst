@@ -6,8 +6,9 @@ through it. Each row gives the case that failed, its severity, the fix now in
 the plan or the interface specification, and the testbench run or flow run
 that covers it. Runs of the testbench are named by their ``+test`` argument.
 Rows R1 to R13 come from the first review of the plan, rows S1 to S5 from a
-second one, and rows V1 to V6 from a review of the reshaped outline and the
-rebuilt supply grid.
+second one, rows V1 to V6 from a review of the reshaped outline and the
+rebuilt supply grid, and rows G1 to G7 from a review of the 1.75 GHz speed
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +224,59 @@ rebuilt supply grid.
        timing of the routed engine times every copy
      - Flat timing hold on the ``ctl_`` paths into every partition
        (engine-route-5: hold into partitions +20.0 ps at FF)
+   * - G1
+     - The spine-to-partition ``ctl_`` path was left out of the grade's gap:
+       ``ctl_slot[3]`` to ``read_slot_q2[3]`` misses by about 47 ps at
+       571.4 ps, and the partition spends 115 ps of it in two hold cells that
+       only the nearest copies need
+     - serious
+     - The partition's ``ctl_`` minimum input delay is raised to the nearest
+       copies' earliest flat arrival (60 ps), the top pads its own nets where
+       they come earlier, and flat hold into every copy must pass
+     - grade-gap-1 (the class and the arrivals), the grade's partition and top
+       runs, flat timing of the grade (``make flat-timing GRADE=1750``)
+   * - G2
+     - Vt was put last for a wrong reason, and a remapped adder had no area
+       budget in the fixed outline
+     - serious
+     - SLVT is swapped in by slack from placement on, with the same
+       footprints; synthesis changes get about 250 um2 a partition; the idle
+       argument names the spine's clock and the hold buffers on toggling
+       inputs
+     - ``make check-targets GRADE=1750`` (SLVT and hold-buffer shares),
+       ``make check-floorplan GRADE=1750``, ``make check-power-idle
+       GRADE=1750``
+   * - G3
+     - Judged against 1.0's limits, a grade built at 640 ps by mistake still
+       passes, the SRAMs are taken at 2.5 mW and throughput at 6,400 Gb/s
+     - serious
+     - The grade has sign-off configurations of its own, ``ina_lane_1750``
+       and ``ina_engine_1750``, each including locked limits of its name
+     - The grade's whole sign-off runs and ``signoff lock``
+   * - G4
+     - A drop-in grade moved the clock reference that the chip's tree is
+       balanced to
+     - serious
+     - The mean arrival and the port registers' arrivals at SS and FF stay
+       within 5 ps of 1.0's, and the grade's Liberty is compared with 1.0's on
+       every port arc
+     - ``make check-clocks GRADE=1750`` (compared with 1.0's), ``make
+       compare-liberty-grades GRADE=1750``, ``doc/integration.rst``
+   * - G5
+     - Sign-off holds port registers within 30 ps of the mean, so the clock
+       gives the ``out_slice`` path only about 20 of the 58 ps it needs
+     - minor
+     - Placement and repair close the rest
+     - The grade's top sign-off run and flat timing
+   * - G6
+     - The constraints bound the crossings and the reset assertion at 640 ps
+     - minor
+     - At the grade these bounds are 571.4 ps
+     - ``constraints/ina_engine_1750.func.sdc`` and ``.shift.sdc``, the
+       grade's top sign-off run
+   * - G7
+     - The settle count is in pipe cycles, so the first status snapshot after
+       a pipe reset comes earlier at the faster clock
+     - minor
+     - The Verification section's argument is made again at 571.4 ps
+     - The plan, section Speed grade 1.75 GHz; the grade's mutants check
