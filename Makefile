@@ -63,9 +63,10 @@ test:
 	SIGNOFF_FUNCTION=$(SIGNOFF_FUNCTION) THREADS=$(THREADS) bash scripts/run_checks.sh
 
 # Every level rebuilt to GDS, the sign-off command on each, whole, and the
-# project's own checks. SIGNOFF_ARGS passes options such as --record.
+# project's own checks, for release 1.0 or with GRADE=1750 for the grade, which
+# is also compared with 1.0. SIGNOFF_ARGS passes options such as --record.
 signoff:
-	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' THREADS=$(THREADS) bash scripts/run_signoff.sh
+	GRADE='$(GRADE)' SIGNOFF_ARGS='$(SIGNOFF_ARGS)' THREADS=$(THREADS) bash scripts/run_signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*

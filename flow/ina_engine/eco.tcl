@@ -41,7 +41,10 @@ set before [measure]
 # than on the global routes, so hold is mended once more where the wires are known.
 set routed_repair_options {}
 if {[info exists ::env(ECO_MORE_ROUNDS)]} {
-    set routed_repair_options -more_rounds
+    lappend routed_repair_options -more_rounds
+}
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    lappend routed_repair_options -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -route_args [list -or_seed $::env(ROUTE_SEED)] {*}$routed_repair_options
