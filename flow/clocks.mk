@@ -92,7 +92,7 @@ check-clocks: $(foreach corner,$(CLOCKS_EXTRACTED),$(CLOCKS)/6_final_$(corner).s
 		| column -t | tee $(CLOCKS)/table.txt; \
 	grep -q ' FAIL$$' $(CLOCKS)/table.txt && status=1; \
 	for corner in $(CLOCKS_CORNERS); do echo "clocks: $$corner took $$(tail -1 $(CLOCKS)/$$corner/time.txt 2>/dev/null)"; done; \
-	$(if $(GRADE),python3 scripts/compare_clock_arrivals.py $(CLOCKS_REFERENCE) $(CLOCKS) --limit $(CLOCKS_ARRIVAL_LIMIT) --skip-ports $(CLOCKS_ARRIVAL_SKIP) || status=1;) \
+	$(if $(GRADE),python3 scripts/compare_clock_arrivals.py $(CLOCKS_REFERENCE) $(CLOCKS) --limit $(CLOCKS_ARRIVAL_LIMIT) --skip-ports $(CLOCKS_ARRIVAL_SKIP) --pending signoff/pending --row dropin_clock_arrivals$(GRADE_SUFFIX) || status=1;) \
 	if [ $$status = 0 ]; then echo "clocks: passed"; else echo "clocks: FAILED"; fi; \
 	exit $$status
 

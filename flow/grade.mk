@@ -7,6 +7,7 @@ GAP_TOP ?= build/ina_engine
 GAP ?= build/1750/gap
 GAP_LANE_SDC ?= constraints/ina_lane_1750.func.sdc
 GAP_TOP_SDC ?= constraints/ina_engine_1750.func.sdc
+GAP_SLACK ?= 0
 GAP_SESSIONS := lane_ss_max lane_ff_min top_ss_max top_ff_min flat_ss_max flat_ff_min
 GAP_LIBS_ss = $(SS_LIB_FILES)
 GAP_LIBS_ff = $(FF_LIB_FILES)

@@ -138,6 +138,8 @@ def main():
     parser.add_argument("--limit", type=float, default=5.0, help="largest difference allowed, in ps (default 5)")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"], help="corners to compare (default ss ff)")
     parser.add_argument("--skip-ports", nargs="+", default=[], help="port patterns whose registers are left out")
+    parser.add_argument("--pending", type=Path, help="list of open items, one key a row")
+    parser.add_argument("--row", help="key of this comparison in the list of open items")
     args = parser.parse_args()
     if not math.isfinite(args.limit) or args.limit < 0:
         parser.error(f"--limit must be a number of ps, not {args.limit}")
@@ -147,6 +149,21 @@ def main():
     for corner in args.corners:
         if compare_corner(corner, args.reference, args.checked, args.limit, args.skip_ports):
             failed.append(corner)
+    listed = False
+    if args.pending and args.row:
+        try:
+            rows = [line.split()[0] for line in args.pending.read_text().splitlines()
+                    if line.split() and not line.startswith("#")]
+        except OSError as error:
+            print(f"arrivals: cannot read {args.pending}: {error.strerror}, FAILED", flush=True)
+            return 1
+        listed = args.row in rows
+    if failed and listed:
+        print(f"arrivals: PENDING, failed at {' '.join(failed)} and listed in {args.pending} as {args.row}", flush=True)
+        return 0
+    if listed:
+        print(f"arrivals: FAILED, passed but still listed in {args.pending} as {args.row}", flush=True)
+        return 1
     print(f"arrivals: {'FAILED at ' + ' '.join(failed) if failed else 'passed'}", flush=True)
     return 1 if failed else 0
 

@@ -62,9 +62,9 @@ proc path_class {start end} {
     return other
 }
 
-# Every failing endpoint, its worst path
+# Every endpoint under the slack given (failing ones by default), its worst path
 set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack]
+    -slack_max [expr {[info exists ::env(GAP_SLACK)] ? $::env(GAP_SLACK) : 0}] -sort_by_slack]
 set file [open $out/endpoints.txt w]
 set worst [dict create]
 set count [dict create]
@@ -94,7 +94,7 @@ close $file
 dict for {class entry} $worst {
     lassign $entry slack start end
     set file [open $out/paths.rpt a]
-    puts $file "\n==== class $class: worst of [dict get $count $class] failing endpoints"
+    puts $file "\n==== class $class: worst of [dict get $count $class] endpoints listed"
     close $file
     set from [get_pins -quiet $start]
     if {![llength $from]} { set from [get_ports $start] }
@@ -103,4 +103,4 @@ dict for {class entry} $worst {
     report_checks -path_delay $delay -from $from -to $to -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 >> $out/paths.rpt
 }
-puts "gap $level $corner $delay: [llength $paths] failing endpoints, [dict size $worst] classes, in $out"
+puts "gap $level $corner $delay: [llength $paths] endpoints listed, [dict size $worst] classes, in $out"
