@@ -770,3 +770,165 @@ neither. The first whole
 sign-off runs and the project's own checks found nothing that called for an
 RTL change. A later RTL change needs a reason from a report, a review finding
 or a failing test, and each is listed here with its commit.
+
+Speed grade 1.75 GHz
+--------------------
+
+The 1.75 GHz grade runs the same engine with ``pipe_clk`` at 571.4 ps, which
+carries 7,168 Gb/s over the 4,096-bit slice. It drops into release 1.0's
+place: the RTL, latency, outline, pins, bump grid and clock reference are
+1.0's, and the locked testbench runs unchanged at the grade's period
+(``+period_ns=0.5714``, 7,173.4 Gb/s and 5 cycles). You build it with
+``GRADE=1750`` on any make target. It then has its own build folder
+(``build/1750``), constraints (``constraints/*_1750.*.sdc``), sign-off
+configurations (``signoff/ina_lane_1750.toml`` and
+``signoff/ina_engine_1750.toml``) and hand-off. Without ``GRADE`` every target
+builds 1.0, whose layouts rebuild byte for byte.
+
+Constraints
+~~~~~~~~~~~
+
+The grade's constraints differ from 1.0's only where a figure follows from
+the period. The port budgets at the top are the specification's absolute
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.0
+     - Grade
+     - Reason
+   * - ``pipe_clk`` period
+     - 640 ps
+     - 571.4 ps
+     - the grade
+   * - Pipe reset assertion, crossings into ``pipe_clk``
+     - 640 ps
+     - 571.4 ps
+     - one pipe period
+   * - Partition scan ports in functional mode
+     - 320 ps
+     - 285.7 ps
+     - half a period a side
+   * - Partition ``ctl_`` inputs, minimum
+     - 0 ps
+     - 60 ps
+     - earliest flat arrival
+   * - Partition ``ctl_`` inputs, maximum
+     - 380 ps
+     - 380 ps
+     - latest flat arrival 367.7 ps
+
+The ``ctl_`` figures were measured flat on 1.0's routed layouts against each
+copy's mean register clock arrival (``make grade-ctl-arrival``, run
+grade-gap-1). The nearest copies, ``u_lane5`` and ``u_lane4``, see a control
+bit 61.1 and 64.0 ps after their mean clock arrival at FF, and the far copies
+69 to 115 ps after it. With a minimum of 0 every copy carried two hold cells
+(115 ps at SS) on each ``ctl_`` input, which only the nearest copies needed.
+At 60 ps the partition pads nothing there, and the top pads its own nets
+where a copy would see a bit earlier. The control inputs get one port buffer
+each, since the hold cells had served as one.
+
+Flow
+~~~~
+
+The grade's flow is 1.0's, with these settings from the Makefile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Setting
+     - Effect
+   * - ``VT_TAGS``, ``SYNTH_VT_TAGS``
+     - Synthesis maps to RVT and LVT as in 1.0. From placement on, timing
+       repair may swap SLVT cells in by slack, with the same footprints
+   * - ``LANE_CORE_ROWS``, ``ENGINE_SPINE_WIDTH``
+     - The partition keeps 380 rows and the top its 61.344 um spine, so both
+       dies and every pin stay where 1.0 has them. Synthesis at 571.4 ps gives
+       the partition 78 um2 and the spine 35 um2 more than 1.0
+   * - ``LANE_BUFFERED_INPUTS``
+     - A port buffer on each ``ctl_`` input, inserted once the clock tree is
+       built so that the tree sees the placement that timing was judged on
+   * - ``LANE_FIXED_CLOCK``
+     - Setup repair in the partition leaves the clock tree alone
+   * - ``ENGINE_PORT_SETUP_OFFSET``
+     - The top's ECO stage repairs the routed wires with a 5 ps setup margin
+       and its extra rounds, and then repairs the spine's pipe outputs with
+       their budgets 45 ps tighter. Timed flat, the register that stands for
+       the mean arrival lies in a partition, and the derates on the two
+       clock paths cost those outputs about that much setup, as they cost
+       them 30 ps of hold in 1.0
+
+The classes were taken in the order of the review: clock, budgets,
+placement, Vt, then synthesis. The partition's clock is left as its tree
+builds it, since its arrivals must stay with 1.0's, and setup repair there
+moves no clock. The ``ctl_`` budget closed both ``ctl_`` classes. The
+``out_slice`` registers needed no move to the north edge: the strip now
+carries two buffers instead of four, and the class has 5.1 ps of slack flat.
+Synthesis runs with 1.0's settings at the grade's period, which maps the
+spine's decode for the shorter cycle at 35 um2 more, and the fold loop and the
+rest closed with SLVT cells swapped in by slack (3.8% of the partition's
+cells, 15.4% of the top's). No change to synthesis itself was needed, so the
+250 um2 a partition stays unspent.
+
+.. list-table:: Worst setup slack at SS by class, flat unless named
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Class
+     - 1.0 at 571.4 ps (grade-gap-1)
+     - Grade (grade-route-1)
+   * - Fold loop
+     - -49.6 ps
+     - +20.5 ps
+   * - ``ctl_`` into the partition (partition)
+     - -47.0 ps
+     - +37.6 ps
+   * - Occupancy read, slot command, table write
+     - -58.7 ps
+     - over +60 ps
+   * - Lane output to ``out_slice``
+     - -54.3 ps
+     - +5.1 ps
+   * - Header into the ``ctl_`` copies
+     - -42.5 ps
+     - +32.0 ps
+   * - ``in_slice`` into the partitions
+     - -38.3 ps
+     - +1.6 ps
+   * - Disposition output
+     - -29.4 ps
+     - passes, flat timing +3.0 ps overall
+
+Hold at FF passes at both levels and flat. The ``ctl_`` paths into the
+nearest copies have 37.4 ps of hold flat.
+
+Settle count at 571.4 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The settle count of ``ina_stat_send`` is 16 pipe cycles, so the first status
+snapshot after a pipe reset comes 18 pipe cycles after the reset, 10.3 ns at
+571.4 ps instead of 11.5 ns. The surviving mutant of line 39 sends it 4 cycles
+early, 8.0 ns after the reset instead of 9.0 ns. The stale acknowledge has
+dropped by 7.3 ns, a figure of ``fabric_clk``, which the grade leaves at
+2.0 ns. So the race that the count guards still cannot occur, with 3.0 ns to
+spare for the design and 0.7 ns for the mutant, and the survivor stays open as
+in 1.0. A grade faster than about 2 GHz would need the count raised.
+
+Drop-in
+~~~~~~~
+
+``make check-dropin GRADE=1750`` compares the grade's abstracts of both levels
+with 1.0's: the die sizes and every pin's layer and shapes are equal.
+``make check-clocks GRADE=1750`` compares the mean clock arrival and the
+arrivals of the port registers with 1.0's at SS and FF, and
+``make compare-liberty-grades GRADE=1750`` tabulates the top's port arcs
+against 1.0's (:doc:`integration`). The mean arrival of ``pipe_clk`` is within
+2.8 ps of 1.0's at SS and FF. The port registers are not all within 5 ps: the
+partitions' latest registers are up to 10.4 ps later, because the partition's
+tree comes out of routing with 22 ps of skew against 1.0's 14 ps, and the
+``fabric_clk`` registers are 4 to 9 ps later at SS. These stay open in
+``signoff/pending``.
