@@ -155,12 +155,17 @@ class Netlist:
         return len(bit_names("scan_in", *self.ports["scan_in"][1:])) if "scan_in" in self.ports else 0
 
     def traces_to(self, net, target):
-        """True if net reaches target through buffers alone"""
+        """True if net reaches target through buffers and an even number of inverters"""
+        inverted = False
         for _ in range(64):
             if net == target:
-                return True
+                return not inverted
             driver = self.drivers.get(net)
-            if driver is None or not driver[1].startswith(BUFFERS):
+            if driver is None:
+                return False
+            if driver[1].startswith("INV"):
+                inverted = not inverted
+            elif not driver[1].startswith(BUFFERS):
                 return False
             net = driver[2].get("A")
         return False
@@ -284,7 +289,7 @@ def parse_clocks(entries):
 
 
 def write_cell_models(models, path):
-    """Join the kit's models and add a low-Vt twin of every cell, which behaves alike"""
+    """Join the kit's models and add a low-Vt and a super-low-Vt twin of every cell, which behave alike"""
     files = sorted(glob.glob(os.path.join(models, "asap7sc7p5t_*.v"))) + [os.path.join(models, "empty.v")]
     if len(files) < 2 or not os.path.exists(files[-1]):
         raise OSError("no cell models in %s" % models)
@@ -295,8 +300,9 @@ def write_cell_models(models, path):
     with open(path, "w") as handle:
         for text in texts:
             handle.write(text + "\n")
-        for text in texts:
-            handle.write(re.sub(r"^(module\s+\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_L", text, flags=re.M) + "\n")
+        for flavor in ("L", "SL"):
+            for text in texts:
+                handle.write(re.sub(r"^(module\s+\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_" + flavor, text, flags=re.M) + "\n")
 
 
 def align(sent, seen):

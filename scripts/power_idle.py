@@ -36,7 +36,7 @@ def fail(text):
 
 
 def write_cell_models(models, path):
-    """Join the kit's models and add a low-Vt twin of every cell, which behaves alike"""
+    """Join the kit's models and add a low-Vt and a super-low-Vt twin of every cell, which behave alike"""
     files = sorted(glob.glob(os.path.join(models, "asap7sc7p5t_*.v")))
     if not files:
         raise OSError("no cell models in %s" % models)
@@ -47,8 +47,9 @@ def write_cell_models(models, path):
     with open(path, "w") as handle:
         for text in texts:
             handle.write(text + "\n")
-        for text in texts:
-            handle.write(re.sub(r"^(module\s+\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_L", text, flags=re.M) + "\n")
+        for flavor in ("L", "SL"):
+            for text in texts:
+                handle.write(re.sub(r"^(module\s+\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_" + flavor, text, flags=re.M) + "\n")
 
 
 def strip_netlist(source, target):
@@ -412,9 +413,11 @@ def run(args):
         period = clock_period(os.environ["SDC_FILE"], args.clock)
     except (OSError, ValueError) as error:
         return fail(str(error))
-    window = int(round(args.window_cycles * period))
-    print("power: %s at %.0f ps, a window of %d cycles (%d ps) from %d ps, after %d cycles of workload" % (
-        args.clock, period, args.window_cycles, window, args.window_start, args.warm_cycles), flush=True)
+    # The testbench drives the clock in whole picoseconds
+    window = args.window_cycles * int(round(period))
+    print("power: %s at %.1f ps (%d ps simulated), a window of %d cycles (%d ps) from %d ps, after %d cycles of "
+          "workload" % (args.clock, period, int(round(period)), args.window_cycles, window, args.window_start,
+                        args.warm_cycles), flush=True)
 
     # Prepare the sources
     sim = os.path.join(args.work, "sim")

@@ -91,11 +91,20 @@ module ina_power_tb;
     $fatal(1, "%s", reason);
   endfunction
 
+  // Drive the clock in whole picoseconds, so that a window of cycles has an exact length
+  int          high_ps;
+  int          low_ps;
+
   initial begin
     pipe_period_ns = 0.64;
     void'($value$plusargs("period_ns=%f", pipe_period_ns));
+    high_ps = int'(pipe_period_ns * 500.0);
+    low_ps = int'(pipe_period_ns * 1000.0) - high_ps;
     pipe_clk = 1'b0;
-    forever #(pipe_period_ns / 2.0 * 1ns) pipe_clk = ~pipe_clk;
+    forever begin
+      #(low_ps * 1ps) pipe_clk = 1'b1;
+      #(high_ps * 1ps) pipe_clk = 1'b0;
+    end
   end
 
   initial begin
@@ -380,7 +389,7 @@ module ina_power_tb;
     // Measure exactly window_cycles periods
     #(window_start_ns * 1ns - $realtime);
     measuring = 1'b1;
-    #(window_cycles * pipe_period_ns * 1ns);
+    #(window_cycles * (high_ps + low_ps) * 1ps);
     measuring = 1'b0;
 
     $display("power: window %0d cycles, in_hdr_ready high in %0d, %0d passes taken", window_edges, window_ready,
