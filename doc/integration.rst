@@ -514,6 +514,67 @@ The constraints source the sign-off command's SDC helper for
 the mean as the reference of the budgets. Outside this project, replace those
 lines with your own clock reference.
 
+The 1.75 GHz grade
+------------------
+
+The grade (the plan, section Speed grade 1.75 GHz) takes 1.0's place with
+nothing changed on your side: the die, every pin's place, layer and size, the
+supply pins, the bump grid, the latency of 5 cycles and the registers are
+1.0's. Run ``pipe_clk`` at 571.4 ps. Every port budget keeps its absolute
+figure in ps. The bounds written as one pipe period become 571.4 ps, so the
+pipe reset must assert within 571.4 ps, and the configuration and command
+payload must settle into ``pipe_clk`` within 571.4 ps.
+
+``make check-dropin GRADE=1750`` compares both levels' abstracts with 1.0's
+and finds the die sizes and all 8,357 pins of the top and 1,059 of the
+partition equal. The clock reference moves little: the mean ``pipe_clk``
+arrival over the registers and partition pins is 2.8 ps later at SS and
+1.6 ps later at FF (``make check-clocks GRADE=1750``, run grade-route-1), and
+the top's timing models put the clock-tree path 3.0 to 5.3 ps later at SS and
+2.0 to 3.7 ps later at FF. Some single port registers move more (the
+partitions' latest registers up to 10.4 ps later, the ``fabric_clk`` registers
+4 to 9 ps later at SS), which is open.
+
+The timing models of the grade were compared with 1.0's on every port arc
+(``make compare-liberty-grades GRADE=1750``). The mean is over every point of
+every table of that kind, and the largest difference lies at the tables' far
+points of slew and load.
+
+.. list-table:: Grade minus 1.0, mean over the table points, in ps
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Arc
+     - SS
+     - FF
+     - Largest (SS)
+   * - Setup at the inputs
+     - -22.9
+     - -11.2
+     - +994.7 at ``scan_en``
+   * - Hold at the inputs
+     - +21.6
+     - +11.0
+     - +117.7 at ``in_slice[3552]``
+   * - Clock to output
+     - -21.5
+     - -7.1
+     - -363.2 at ``ahb_hresp``
+   * - Clock-tree path, earliest and latest
+     - +3.0, +5.3
+     - +2.0, +3.7
+     - +8.0 at ``pipe_clk``
+   * - Pin capacitance (fF)
+     - +0.09
+     - +0.10
+     - -6.3 at ``scan_out[15]``
+
+The grade asks about 20 ps more hold on the inputs at SS, mostly on the
+slices, because its faster cells shorten the paths behind the pins. Your
+stage's outputs must still meet the minimum budget of 0 ps after the mean
+arrival, as in 1.0; timed with the engine's constraints, hold passes at FF on
+every input (flat timing, grade-route-1).
+
 What is open
 ------------
 
