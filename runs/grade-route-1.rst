@@ -164,6 +164,22 @@ GAP_SLACK=60``):
                                                      in_slice       13.1
                                                      ctl_spine      37.4  lane_read_q1[4] -> u_lane4
 
-The other classes of grade-gap-1 have more than 60 ps of setup slack. Not
-checked here: the drop-in clock rule, which ``make check-clocks GRADE=1750``
-fails (``signoff/pending``).
+The other classes of grade-gap-1 have more than 60 ps of setup slack.
+
+The drop-in clock rule is not met (``make check-clocks GRADE=1750``, listed in
+``signoff/pending``). The partition's tree leaves clock tree synthesis with
+7.2 ps of skew and comes out of routing with 22.2 ps, against 14.3 ps in 1.0,
+so its latest register, which the top's check reads through the partition's
+view, is 8.7 ps later than 1.0's while the mean is 2.6 ps later. A build of
+the partition with the tree's skew target at 10 ps instead of 20 ps (into a
+separate build folder) gave the same tree and the same figures, since the
+tree already met 7.2 ps; the spread comes from routing and extraction. The
+``fabric_clk`` registers come out 4 to 9 ps later at SS than in 1.0 from their
+own tree, with the spine's cells placed anew.
+
+.. code-block:: text
+
+   arrivals ss: pipe_clk mean 493.794 ps over 6463 pins, checked 496.561 ps over 6463 pins
+   arrivals ss: fabric_clk mean 114.073 ps over 855 pins, checked 120.740 ps over 855 pins
+   arrivals ss: 719 registers compared, largest difference +10.398 ps at pipe_clk u_lane3/pipe_clk
+   arrivals ff: 718 registers compared, largest difference +9.292 ps at pipe_clk u_lane2/pipe_clk

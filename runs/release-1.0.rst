@@ -120,3 +120,18 @@ Open items
 - The top's surviving mutant ``ina_stat_send.v`` line 39 changes the time of
   the first status snapshot after a pipe reset, which the specification
   gives only approximately (the plan, section Verification).
+
+Layout checksums
+----------------
+
+SHA-256 of the routed layouts of release 1.0, so that a later rebuild can be
+compared with them. They were taken from ``make lane-final top-route
+top-gds`` of commit 3a11e35. The release run of 1.1 (``runs/release-1.1.rst``)
+rebuilt 1.0 from a clean clone and compared its layouts with them.
+
+.. code-block:: text
+
+   47385889e08a2534f3162dabc771b8f2ea5df1569e88a4ffa2d20f0b4d423543  ina_lane/6_final.def
+   fc97c81ecd40e633fc73cea7dbde17f6090fc3ea6e0ad022cd70f82b04b010da  ina_lane/6_final.gds
+   441e23718e9af0c9f25bd54c05e374adeb859138bb8774c44a1ce0630c4315fb  ina_engine/6_final.def
+   65d1296b12aa1708b3c10ea88bed9e9ad8a2e2b28cce56240fe6a52db3d37417  ina_engine/6_final.gds

@@ -1,4 +1,16 @@
 name,figure,value
+ina_engine,bench_latency_cycles,5
+ina_engine,bench_throughput_gbps,6400
+ina_engine,cell_area_um2,7868.26
+ina_engine,core_area_um2,91212.5
+ina_engine,die_area_um2,91609.1
+ina_engine,hold_slack_ns,0.006996
+ina_engine,outline_aspect,5.88745
+ina_engine,period_ns,0.64
+ina_engine,power_mw,430.497
+ina_engine,setup_slack_ns,0.015842
+ina_engine,synth_cells,30347
+ina_engine,wire_length_um,438412
 ina_lane,bench_latency_cycles,5
 ina_lane,bench_throughput_gbps,6400
 ina_lane,cell_area_um2,3066.29
@@ -13,15 +25,17 @@ ina_lane,setup_slack_ns,0.023291
 ina_lane,synth_cells,15950
 ina_lane,timed_endpoints,22520
 ina_lane,wire_length_um,137993
-ina_engine,bench_throughput_gbps,6400
-ina_engine,bench_latency_cycles,5
-ina_engine,synth_cells,30347
-ina_engine,die_area_um2,91609.1
-ina_engine,core_area_um2,91212.5
-ina_engine,cell_area_um2,7868.26
-ina_engine,wire_length_um,438412
-ina_engine,power_mw,430.497
-ina_engine,period_ns,0.64
-ina_engine,setup_slack_ns,0.015842
-ina_engine,hold_slack_ns,0.006996
-ina_engine,outline_aspect,5.88745
+ina_lane_1750,bench_latency_cycles,5
+ina_lane_1750,bench_throughput_gbps,7173.4
+ina_lane_1750,cell_area_um2,3121.99
+ina_lane_1750,core_area_um2,7978.18
+ina_lane_1750,die_area_um2,8020.17
+ina_lane_1750,excepted_endpoints,0
+ina_lane_1750,exceptions,2
+ina_lane_1750,hold_slack_ns,0.008412
+ina_lane_1750,period_ns,0.5714
+ina_lane_1750,power_mw,54.8312
+ina_lane_1750,setup_slack_ns,0.014191
+ina_lane_1750,synth_cells,16952
+ina_lane_1750,timed_endpoints,22520
+ina_lane_1750,wire_length_um,140202
