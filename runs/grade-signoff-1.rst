@@ -46,5 +46,5 @@ SIGNOFF PASS.
 
 The surviving mutant is 1.0's (``ina_fold_pair.v`` line 60,
 ``read_slot_q2[0]`` inverted, the plan, section Verification), and the locked
-testbench ran at the grade's period. The run took about 47 minutes beside the
+testbench ran at the grade's period. The recording run took 24 minutes beside the
 grade's other work.
