@@ -35,13 +35,13 @@ step() {
 
 # Run the sign-off command on one level, whole, and expect its verdict
 # Its exit status is 0 for OPEN too, so the verdict line decides. OPEN is expected only where
-# signoff/pending lists the checks that fail.
+# signoff/pending lists the checks that fail. A release run allows nothing open, so there the
+# top's verdict is FAIL, and every check that fails must be one that signoff/pending lists.
 whole_run() {
     local level=$1
     local expected=$2
-    signoff run "signoff/$level.toml" ${SIGNOFF_ARGS:-} || return 1
-    python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print("verdict:", report["verdict"], "expected:", sys.argv[2]); sys.exit(report["verdict"] != sys.argv[2])' \
-        "build/signoff/$level/report.json" "$expected"
+    signoff run "signoff/$level.toml" ${SIGNOFF_ARGS:-}
+    python3 scripts/judge_verdict.py "build/signoff/$level/report.json" "$expected" signoff/pending
 }
 
 # Run a make target of release 1.0's build, which a grade is compared with, one at a time
