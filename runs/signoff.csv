@@ -11,6 +11,18 @@ ina_engine,power_mw,430.497
 ina_engine,setup_slack_ns,0.015842
 ina_engine,synth_cells,30347
 ina_engine,wire_length_um,438412
+ina_engine_1750,bench_latency_cycles,5
+ina_engine_1750,bench_throughput_gbps,7173.4
+ina_engine_1750,cell_area_um2,7255.62
+ina_engine_1750,core_area_um2,91212.5
+ina_engine_1750,die_area_um2,91609.1
+ina_engine_1750,hold_slack_ns,0.005031
+ina_engine_1750,outline_aspect,5.88745
+ina_engine_1750,period_ns,0.5714
+ina_engine_1750,power_mw,480.106
+ina_engine_1750,setup_slack_ns,0.000514
+ina_engine_1750,synth_cells,30735
+ina_engine_1750,wire_length_um,398271
 ina_lane,bench_latency_cycles,5
 ina_lane,bench_throughput_gbps,6400
 ina_lane,cell_area_um2,3066.29
