@@ -77,7 +77,7 @@ if [ -n "$grade" ]; then
     step dropin make check-dropin GRADE="$grade"
     step liberty-grades make compare-liberty-grades GRADE="$grade"
 else
-    step clocks make check-clocks
+    step clocks reference check-clocks
 fi
 
 echo
