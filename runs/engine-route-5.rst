@@ -105,3 +105,41 @@ Cell shares (``make check-targets``): hold buffers 4.69% of the partition's
 cell area, 5.02% of the top's (the 100 output buffers included) and 4.77%
 flat, SLVT none. With the uncapped repair of the spine's outputs (1,436
 buffers) the top had read 5.95%.
+
+Worst paths
+-----------
+
+From the release run of 1.1 (``runs/release-1.1.rst``), which rebuilt this
+layout byte for byte from a clean clone. The worst setup path at SS is the
+spine's occupancy read, through four buffer levels of the read decode into
+the 128-entry select:
+
+.. code-block:: text
+
+   Startpoint: u_spine.u_occupancy.read_slot_q1[20]$_DFF_P_
+   Endpoint: u_spine.u_occupancy.counter_q2[7]$_DFF_P_
+                    26.64    0.75  496.68 ^ u_spine.u_occupancy.read_slot_q1[20]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        4    2.47   43.53   75.17  571.85 ^ u_spine.u_occupancy.read_slot_q1[20]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        7   10.74   39.47   37.21  673.08 ^ load_slew30202/Y (BUFx4f_ASAP7_75t_L)
+       13    8.33   39.08   45.39  718.47 ^ rebuffer14072/Y (BUFx3_ASAP7_75t_L)
+       15    9.96   45.89   43.82  762.29 ^ load_slew30449/Y (BUFx3_ASAP7_75t_L)
+       16    9.65   44.59   45.18  807.47 ^ load_slew30450/Y (BUFx3_ASAP7_75t_L)
+        1    3.54   52.97   60.52  867.99 ^ _51158_/Y (OA332x1_ASAP7_75t_L)
+                    41.86    5.11 1083.01 v u_spine.u_occupancy.counter_q2[7]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                    26.76    0.35 1071.27 ^ u_spine.u_occupancy.counter_q2[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            59.76 1111.03   clock reconvergence pessimism
+                           -18.10 1092.94   library setup time
+                                     9.93   slack (MET)
+
+The worst hold path at FF is an AHB-Lite input into the register side:
+
+.. code-block:: text
+
+   Startpoint: ahb_hready (input port clocked by fabric_clk)
+   Endpoint: u_spine.u_regs.transfer_valid$_DFFE_PP_
+                             0.00   55.18 v input external delay
+        5    3.62   13.05   15.36   71.36 v input13/Y (BUFx2_ASAP7_75t_R)
+        1    0.58    6.21   14.86   86.22 v _53093_/Y (AO32x1_ASAP7_75t_R)
+                    15.73    1.69   66.10 ^ u_spine.u_regs.transfer_valid$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                             5.07   79.17   library hold time
+                                     7.08   slack (MET)

@@ -69,3 +69,34 @@ fails:
 
 The placed and routed pictures are ``pictures/ina_lane_place.png`` and
 ``pictures/ina_lane_routed.png``.
+
+Worst paths
+-----------
+
+From the release run of 1.1 (``runs/release-1.1.rst``), which rebuilt this
+layout byte for byte from a clean clone. The worst setup path at SS is the
+fold loop, launched 43 ps after its capturing flop is clocked:
+
+.. code-block:: text
+
+   Startpoint: g_pair[2].u_pair.sum_q[45]$_DFFE_PP_
+   Endpoint: g_pair[2].u_pair.sum_q[57]$_DFFE_PP_
+                            253.48  253.48   clock network delay (propagated)
+        4    2.97   56.30  108.62  362.10 v g_pair[2].u_pair.sum_q[45]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+        1    0.95   68.04   28.28  689.24 ^ _19910_/CON (FAx1_ASAP7_75t_L)
+        1    0.62   20.26   45.00  801.28 v _19916_/Y (AO332x1_ASAP7_75t_L)
+                            210.41  850.41   clock network delay (propagated)
+                            -21.74  820.32   library setup time
+                                     19.00   slack (MET)
+
+The worst hold path at FF is a scan link between two fold-pair registers:
+
+.. code-block:: text
+
+   Startpoint: g_pair[7].u_pair.slice_q4[0]$_DFF_P_
+   Endpoint: g_pair[7].u_pair.mem_q[1]$_DFFE_PP_
+                            131.98  131.98   clock network delay (propagated)
+        2    1.26   14.04   29.81  161.79 v g_pair[7].u_pair.slice_q4[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                            152.80  152.80   clock network delay (propagated)
+                              8.07  152.12   library hold time
+                                      9.77   slack (MET)
