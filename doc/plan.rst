@@ -932,3 +932,18 @@ partitions' latest registers are up to 10.4 ps later, because the partition's
 tree comes out of routing with 22 ps of skew against 1.0's 14 ps, and the
 ``fabric_clk`` registers are 4 to 9 ps later at SS. These stay open in
 ``signoff/pending``.
+
+Sign-off runs of the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's constraint audit traces each of the top's 8,357 ports
+on its own and covers about 14 ports a minute at SS, so a pass would take
+some ten hours. Both tops' configurations set ``patience = 1``, under which
+the audit stops at its time-out of 60 minutes: a probe run at a patience of
+0.1 stopped there too, so a patience under 1 shortens nothing. The longest
+check that finishes at the top, the routing check, takes about 19 minutes,
+well inside the time-out. A whole run of a top therefore ends by itself after
+about 80 minutes, with the four audit checks failed under their ``tool:``
+rows in ``signoff/pending``, and judges levels, goals and record in the same
+run. ``make signoff`` expects that verdict (OPEN, or FAIL in a release run)
+and accepts it only while every failed check is listed.
