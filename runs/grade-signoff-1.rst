@@ -48,3 +48,17 @@ The surviving mutant is 1.0's (``ina_fold_pair.v`` line 60,
 ``read_slot_q2[0]`` inverted, the plan, section Verification), and the locked
 testbench ran at the grade's period. The recording run took 24 minutes beside the
 grade's other work.
+
+The grade's top
+---------------
+
+``signoff run signoff/ina_engine_1750.toml --record --only`` with every
+check but the constraint audit (clocks, sdc, constrained, exceptions), drc,
+ir and the function checks ran on the grade's routed top (grade-route-1) and
+passed its 15 checks: setup +0.5 ps at SS (``in_slice[515]`` into
+``u_lane1``), hold +5.0 ps at FF, 480.1 mW at TT. Its figures are the
+``ina_engine_1750`` rows of ``runs/signoff.csv``; its report was not kept in
+the repository. No whole run of the grade's top has finished: it is expected
+to stop at the audit's 60-minute time-out as 1.0's does (the plan, section
+Sign-off runs of the top), and its drc, ir, levels and goals are judged only
+there, so the top's static drop of the grade is not yet measured.
