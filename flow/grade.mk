@@ -77,3 +77,31 @@ grade-slice-arrival:
 	wait; status=0; \
 	for f in in_slice_arrival_ss in_slice_arrival_ff out_slice_share_ss; do test -s $(GAP)/$$f.txt || { echo "slice arrival: $$f failed"; tail -5 $(GAP)/$$f.log; status=1; continue; }; \
 		echo "== $$f"; cat $(GAP)/$$f.txt; done; exit $$status
+
+# Clock arrivals at the registers of a routed partition at SS and FF, with an optional probe of a
+# post-route trim of its tree (PROBE_TRIM_SPREAD, in ps over the mean), whose edits are not kept
+PROBE_LANE ?= $(LANE)
+PROBE_TRIM_SPREAD ?=
+PROBE_TRIM_ROUNDS ?= 4
+PROBE_DIR ?= $(BUILD)/clock_probe
+
+.PHONY: grade-clock-probe
+grade-clock-probe: override THREADS = 2
+grade-clock-probe:
+	@for corner in ss ff; do \
+		for file in $(PROBE_LANE)/6_final.odb $(PROBE_LANE)/6_final_$$corner.spef; do \
+			test -s $$file || { echo "probe: $$file is missing"; exit 1; }; \
+		done; \
+	done
+	@mkdir -p $(PROBE_DIR)
+	@status=0; \
+	for corner in ss ff; do \
+		libs='$(SS_LIB_FILES)'; test $$corner = ff && libs='$(FF_LIB_FILES)'; \
+		env $(LANE_PNR_ENV) LIB_FILES="$$libs" CORNER=$$corner PROBE_DB=$(PROBE_LANE)/6_final.odb \
+			PROBE_SPEF=$(PROBE_LANE)/6_final_$$corner.spef $(LANE_CTS_ENV) \
+			$(if $(PROBE_TRIM_SPREAD),TRIM_SPREAD=$(PROBE_TRIM_SPREAD) TRIM_ROUNDS=$(PROBE_TRIM_ROUNDS)) \
+			$(PNR) -log $(PROBE_DIR)/$$corner.log scripts/lane_clock_probe.tcl > /dev/null 2>&1 \
+			|| { echo "probe: the $$corner session failed"; tail -5 $(PROBE_DIR)/$$corner.log; status=1; continue; }; \
+		grep '^probe ' $(PROBE_DIR)/$$corner.log; \
+	done; \
+	exit $$status

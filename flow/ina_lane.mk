@@ -84,11 +84,16 @@ LANE_BACKEND_ENV = \
 	CLOCK_WIRE_LAYER=M5 \
 	SETUP_MARGIN=5
 
+# Most registers on one leaf of the tree: empty leaves it to the tree builder (up to 64).
+# Release 1.0 and the grade leave it empty; grade-clock-1 tried 25 on the grade.
+LANE_CTS_CLUSTER ?=
+
 LANE_CTS_ENV = \
 	HOLD_MARGIN=6 \
 	CTS_MAX_SKEW=20 \
 	CTS_BUFFERS='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
-	CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
+	CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
+	$(if $(LANE_CTS_CLUSTER),CTS_CLUSTER_SIZE=$(LANE_CTS_CLUSTER))
 
 # Seeds 1 and 3 leave a short to VSS at one SRAM pin on M4 on the placement
 # that hold repair with delay cells gives, and seed 2 routes clean.

@@ -27,8 +27,12 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # would cost hold buffers on every SRAM input.
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
+set cluster_options {}
+if {[info exists ::env(CTS_CLUSTER_SIZE)]} {
+    set cluster_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+}
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_BUFFERS) \
-    -root_buf $::env(CTS_ROOT_BUFFER)
+    -root_buf $::env(CTS_ROOT_BUFFER) {*}$cluster_options
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # Time the ports from the mean arrival of the built tree
