@@ -261,7 +261,8 @@ grade.
        within 5 ps of 1.0's, and the grade's Liberty is compared with 1.0's on
        every port arc
      - ``make check-clocks GRADE=1750`` (compared with 1.0's), ``make
-       compare-liberty-grades GRADE=1750``, ``doc/integration.rst``
+       compare-liberty-grades GRADE=1750``, ``doc/integration.rst``; the
+       arrivals' rule is open after three attempts (``runs/grade-clock-1.rst``)
    * - G5
      - Sign-off holds port registers within 30 ps of the mean, so the clock
        gives the ``out_slice`` path only about 20 of the 58 ps it needs
