@@ -31,3 +31,9 @@ engine-route-5,2026-12-21,ina_engine,GDS,9.9,0.0,7.0,0,0,7868.3,"734.400 x 124.7
 engine-signoff-3,2026-12-21,ina_engine,sign-off,,,,,0,,"whole run on engine-route-5: every finished check passes, ir 1.10% VDD and 1.39% VSS (failed only on its stale pending row); the constraint audit covered about 16 ports a minute and was stopped"
 power-idle-3,2026-12-21,ina_engine,power,,,,,,,"engine-route-5 with lane-route-5: idle 12.08% of full-load standard-cell power (33.1 of 273.9 mW at TT), enabled with no pass 84.15%"
 release-1.0,2026-12-22,ina_engine,sign-off,,,,,0,,"make signoff from a clean clone of 20e8da4: layouts byte-identical, ina_lane SIGNOFF PASS, the top passes every finished check and was stopped in the constraint audit; --release: ina_lane SIGNOFF PASS"
+grade-gap-1,2026-12-22,ina_engine,timing only,,,,,,,"release 1.0's routed layouts (lane-route-5, engine-route-5) timed at the grade's 571.4 ps without a new layout: setup fails in every class of the plan's table, down to -58.7 ps flat (occupancy read), fold loop -49.6 ps at 3,928 endpoints; hold passes at FF"
+grade-route-1,2026-12-22,ina_lane,GDS,8.7,0.0,9.9,,0,3122.0,"GRADE=1750, the grade's partition (try 4): 77.76 x 103.14 um at 380 rows, ctl_ port buffers after the tree, no clock moves in repair, SLVT 3.76% of cells; skew 22.2 ps and insertion 230.9 ps at SS"
+grade-route-1,2026-12-22,ina_engine,GDS,3.0,,4.9,,0,7255.6,"GRADE=1750, the grade's top (try 4): 734.400 x 124.740 um, spine width fixed at 61.344 um, ECO stage with a 5 ps setup margin on the routed repair; flat 64 of 64, tap spread 3.3 ps, SLVT 15.41% of cells"
+grade-signoff-1,2026-12-22,ina_lane,sign-off,14.2,,8.4,,0,3122,"ina_lane_1750 whole run on grade-route-1 with --record: SIGNOFF PASS, 54.8 mW, drop 0.57% VDD; the grade top's 15 checks other than audit, drc, ir and function passed in an --only run (setup +0.5 ps, hold +5.0 ps, 480.1 mW)"
+power-idle-1750,2026-12-22,ina_engine,power,,,,,,,"grade-route-1 at 571 ps: idle 11.77% of full-load standard-cell power (36.0 of 306.3 mW at TT), enabled with no pass 83.94%"
+grade-clock-1,2026-12-22,ina_lane,GDS,18.0,0.0,10.1,,0,,"drop-in clock rule, three attempts: a 10 ps skew limit gave the same tree; a post-route upsizing probe made the latest register 14.6 ps later; leaves of 25 registers (LANE_CTS_CLUSTER=25, figures here) cut the skew from 22.2 to 14.9 ps but left the insertion 9 ps under 1.0's, and the top's port registers moved -19.3 to -2.8 ps at SS; not adopted"
