@@ -71,7 +71,11 @@ step scan make check-scan GRADE="$grade" THREADS="$THREADS"
 step flat-timing make flat-timing GRADE="$grade"
 step idle-power make check-power-idle GRADE="$grade" THREADS="$THREADS"
 if [ -n "$grade" ]; then
-    step reference-views reference top-views THREADS="$THREADS"
+    # Release 1.0's layouts as its own run builds them: the partition routed and its views
+    # made from the routed database in a second make, then the top. top-views alone would
+    # take the partition's views from its placement, and the top's tree then fails.
+    step reference-lane reference lane-final lane-views sram-power-view THREADS="$THREADS"
+    step reference-views reference top-route top-gds top-views THREADS="$THREADS"
     step reference-clocks reference check-clocks
     step clocks make check-clocks GRADE="$grade"
     step dropin make check-dropin GRADE="$grade"
