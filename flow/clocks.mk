@@ -121,3 +121,15 @@ check-clocks-selftest:
 	else \
 		echo "clocks selftest: FAILED, the comparison exited $$status without naming $$register"; exit 1; \
 	fi
+	@echo "clocks selftest: a missing reference with the row listed as open"
+	@rm -rf $(CLOCKS_SELFTEST)/missing $(CLOCKS_SELFTEST)/pending; mkdir -p $(CLOCKS_SELFTEST)/missing; \
+	echo "selftest_arrivals  the row that the comparison is listed under" > $(CLOCKS_SELFTEST)/pending; \
+	status=0; \
+	python3 scripts/compare_clock_arrivals.py $(CLOCKS_SELFTEST)/missing $(CLOCKS_REFERENCE) --limit $(CLOCKS_ARRIVAL_LIMIT) \
+		--pending $(CLOCKS_SELFTEST)/pending --row selftest_arrivals > $(CLOCKS_SELFTEST)/missing.txt 2>&1 || status=$$?; \
+	cat $(CLOCKS_SELFTEST)/missing.txt; \
+	if [ $$status = 1 ] && grep -q 'comparison itself failed' $(CLOCKS_SELFTEST)/missing.txt; then \
+		echo "clocks selftest: passed, a missing reference fails though its row is open"; \
+	else \
+		echo "clocks selftest: FAILED, a missing reference exited $$status"; exit 1; \
+	fi

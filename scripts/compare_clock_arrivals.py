@@ -60,8 +60,10 @@ def show(prefix, items, problems):
 
 
 def compare_corner(corner, reference_dir, checked_dir, limit, skip_ports=()):
+    """Problems of the comparison itself, which no open item can excuse, and arrivals over the limit."""
     prefix = f"arrivals {corner}"
     problems = []
+    over_limit = []
 
     # Read both files
     files = []
@@ -73,7 +75,8 @@ def compare_corner(corner, reference_dir, checked_dir, limit, skip_ports=()):
         except ArrivalsError as error:
             show(prefix, [str(error)], problems)
     if len(files) < 2:
-        return problems
+        print(f"{prefix}: FAILED, the comparison could not run", flush=True)
+        return problems, over_limit
     (reference_header, reference_means, reference_registers), (checked_header, checked_means, checked_registers) = files
 
     # Leave out the registers of the ports named
@@ -92,9 +95,11 @@ def compare_corner(corner, reference_dir, checked_dir, limit, skip_ports=()):
     for clocks, side in ((reference_means.keys() - checked_means.keys(), "reference only"),
                          (checked_means.keys() - reference_means.keys(), "checked only")):
         show(prefix, [f"clock {clock} in the {side}" for clock in sorted(clocks)], problems)
+    # A register that is a port register in one layout only is a difference of the designs, as an
+    # arrival over the limit is, and not a fault of the comparison
     for names, side in ((reference_registers.keys() - checked_registers.keys(), "reference only"),
                         (checked_registers.keys() - reference_registers.keys(), "checked only")):
-        show(prefix, [f"register {clock} {pin} in the {side}" for clock, pin in sorted(names)], problems)
+        show(prefix, [f"register {clock} {pin} in the {side}" for clock, pin in sorted(names)], over_limit)
 
     # Compare the mean of each clock
     mean_differences = []
@@ -115,7 +120,7 @@ def compare_corner(corner, reference_dir, checked_dir, limit, skip_ports=()):
              f"over {limit:g} ps"
              for difference, (clock, pin) in sorted(differences, key=lambda item: -abs(item[0]))
              if abs(difference) > limit]
-    show(prefix, over, problems)
+    show(prefix, over, over_limit)
 
     # Summarize the corner
     if differences:
@@ -126,8 +131,9 @@ def compare_corner(corner, reference_dir, checked_dir, limit, skip_ports=()):
               f"limit {limit:g} ps", flush=True)
     else:
         show(prefix, ["no register to compare"], problems)
-    print(f"{prefix}: {'FAILED, %d problem%s' % (len(problems), 's' * (len(problems) != 1)) if problems else 'passed'}", flush=True)
-    return problems
+    count = len(problems) + len(over_limit)
+    print(f"{prefix}: {'FAILED, %d problem%s' % (count, 's' * (count != 1)) if count else 'passed'}", flush=True)
+    return problems, over_limit
 
 
 def main():
@@ -146,8 +152,12 @@ def main():
 
     print(f"arrivals: {args.checked} against {args.reference}, limit {args.limit:g} ps", flush=True)
     failed = []
+    broken = []
     for corner in args.corners:
-        if compare_corner(corner, args.reference, args.checked, args.limit, args.skip_ports):
+        problems, over_limit = compare_corner(corner, args.reference, args.checked, args.limit, args.skip_ports)
+        if problems:
+            broken.append(corner)
+        if problems or over_limit:
             failed.append(corner)
     listed = False
     if args.pending and args.row:
@@ -158,6 +168,10 @@ def main():
             print(f"arrivals: cannot read {args.pending}: {error.strerror}, FAILED", flush=True)
             return 1
         listed = args.row in rows
+    # A comparison that could not be made fails, whatever the list of open items says
+    if broken:
+        print(f"arrivals: FAILED, the comparison itself failed at {' '.join(broken)}", flush=True)
+        return 1
     if failed and listed:
         print(f"arrivals: PENDING, failed at {' '.join(failed)} and listed in {args.pending} as {args.row}", flush=True)
         return 0
