@@ -105,19 +105,25 @@ two hold cells (87 ps at SS) from the ECO's flat hold step.
      - 20,595, 3,122 um2
    * - Top cells (routed)
      - 61,627
-     - 59,262
+     - 56,796
    * - SLVT share: partition, top, flat
      - 0%, 0%, 0%
-     - 3.76%, 15.41%, 6.84%
+     - 3.76%, 17.27%, 7.22%
    * - Hold buffers: partition, top, flat
      - 4.69%, 5.02%, 4.77%
-     - 4.84%, 6.25%, 5.16%
+     - 4.84%, 3.59%, 4.56%
    * - Tap spread, skew flat, insertion (SS)
      - 6.4 ps, 25.6 ps, 512.5 ps
      - 3.3 ps, 26.9 ps, 519.0 ps
    * - Partition insertion SS, FF
      - 228.3 ps, 141.2 ps
      - 230.9 ps, 143.6 ps
+
+The top's cell count and its SLVT and hold-buffer shares first given in this
+table (59,262 cells; SLVT 15.41% top and 6.84% flat; hold buffers 6.25% top
+and 5.16% flat) were not those of the grade's final layout. The figures above
+are ``make check-targets GRADE=1750`` on it, from the release run of 1.1
+(``runs/release-1.1.rst``), which rebuilt this record's layout byte for byte.
 
 Worst setup path at SS (flat, the ``in_slice`` class, 1.6 ps): the top pads
 the slice input with one buffer and the partition adds three delay cells,
