@@ -939,8 +939,8 @@ Sign-off runs of the top
 The sign-off command's constraint audit traces each of the top's 8,357 ports
 on its own, once before and once after the exceptions. In the release runs
 of 1.1 it timed out after 2,108 ports in functional mode and 2,352 in shift
-mode at 1.0, and 2,353 and 2,597 at the 1.75 GHz grade, all before the
-exceptions: some 35 to 45 ports a minute, so one mode would take about eight
+mode at 1.0, and 2,282 and 2,458 at the 1.75 GHz grade, all before the
+exceptions: some 35 to 40 ports a minute, so one mode would take about eight
 hours (``runs/release-1.1.rst``). Both tops' configurations set ``patience = 1``, under which
 the audit stops at its time-out of 60 minutes: a probe run at a patience of
 0.1 stopped there too, so a patience under 1 shortens nothing. The longest

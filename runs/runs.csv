@@ -37,3 +37,4 @@ grade-route-1,2026-12-22,ina_engine,GDS,3.0,,4.9,,0,7255.6,"GRADE=1750, the grad
 grade-signoff-1,2026-12-22,ina_lane,sign-off,14.2,,8.4,,0,3122,"ina_lane_1750 whole run on grade-route-1 with --record: SIGNOFF PASS, 54.8 mW, drop 0.57% VDD; the grade top's 15 checks other than audit, drc, ir and function passed in an --only run (setup +0.5 ps, hold +5.0 ps, 480.1 mW)"
 power-idle-1750,2026-12-22,ina_engine,power,,,,,,,"grade-route-1 at 571 ps: idle 11.77% of full-load standard-cell power (36.0 of 306.3 mW at TT), enabled with no pass 83.94%"
 grade-clock-1,2026-12-22,ina_lane,GDS,18.0,0.0,10.1,,0,,"drop-in clock rule, three attempts: a 10 ps skew limit gave the same tree; a post-route upsizing probe made the latest register 14.6 ps later; leaves of 25 registers (LANE_CTS_CLUSTER=25, figures here) cut the skew from 22.2 to 14.9 ps but left the insertion 9 ps under 1.0's, and the top's port registers moved -19.3 to -2.8 ps at SS; not adopted"
+release-1.1,2026-12-22,ina_engine,sign-off,0.5,,5.0,,0,7255.6,"make signoff GRADE=1750 SIGNOFF_ARGS=--release from a clean clone of 6ff5b4f: layouts byte-identical, ina_lane_1750 SIGNOFF PASS, ina_engine_1750 FAIL on the four audit checks alone (time-out after 2,282 func and 2,458 shift ports), 16 of 16 steps; make signoff of 1.0 from c7ae37f: 11 of 11 steps, top OPEN on the audit alone"
