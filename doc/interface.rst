@@ -11,6 +11,9 @@ packet. Software configures the engine through a 32-bit AHB-Lite slave on
 
 This document gives everything that can be seen at the ports and registers.
 The plan (:doc:`plan`) gives the pipeline, floorplan and clocking behind it.
+It describes release 1.0 and its 1.75 GHz grade (release 1.1), which behave
+alike at the ports, and marks what release 1.2 changes: the counter clear of
+section `Counter clear (release 1.2)`_.
 
 Ports
 -----
@@ -338,7 +341,9 @@ bits read as zero and are ignored on writes.
        ``w`` contributes
 
 Every register resets to zero on a fabric reset, except that CMD_BUSY stays
-set until a command that the pipe domain had already taken has finished.
+set until a command that the pipe domain had already taken has finished. In
+release 1.2 it also stays set until the second counter copy after the reset
+has been loaded (section `Counter clear (release 1.2)`_).
 
 ``STATUS`` bits:
 
@@ -383,8 +388,10 @@ A write to ``SLOT_CMD`` starts a command in the pipe domain.
      - CLEAR_ALL
      - Sets every bitmap and counter to zero
    * - 3
-     - (reserved)
-     - ERROR response, nothing is started
+     - CLEAR_COUNTERS
+     - Release 1.2: sets the four counters to zero (section `Counter clear
+       (release 1.2)`_). Releases 1.0 and 1.1: reserved, ERROR response,
+       nothing is started
 
 ``CMD_BUSY`` is set from the write until the command has executed in the pipe
 domain and the result has returned, about six ``fabric_clk`` cycles. A write to
@@ -398,6 +405,85 @@ Counters
 The four counters count the passes given each disposition, modulo 2^32. They
 count in the pipe domain, which sends a copy to the registers about every
 seven ``fabric_clk`` cycles. A pipe reset clears them.
+
+Counter clear (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 a write of operation 3 (CLEAR_COUNTERS) to ``SLOT_CMD`` sets
+``CNT_PASS``, ``CNT_LOOPBACK``, ``CNT_ABSORB`` and ``CNT_RESULT`` to zero
+without a pipe reset, so that you can restart them for a new job while traffic
+flows. The slot and pass fields of the write are ignored, and the table, the
+configuration and every other register are left as they are. The write is
+answered like the other operations, OKAY after one wait state, and ERROR in two
+cycles while CMD_BUSY is set. Releases 1.0 and 1.1 answer operation 3 with
+ERROR and start nothing.
+
+The counters are cleared at one ``pipe_clk`` edge, the clear edge, which lies
+after the data phase of the write and before CMD_BUSY falls. A pass is counted
+at edge ``n+3``, where ``n`` is the edge that takes it, two edges before its
+disposition is launched. Which passes are counted after the clear is bounded
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Pass
+     - Counted after the clear
+   * - Disposition launched before the ``fabric_clk`` edge that starts the
+       data phase of the write
+     - Never
+   * - Counted at the clear edge itself
+     - Never. The clear wins and that count is lost
+   * - Taken after the ``fabric_clk`` edge that completes a ``STATUS`` read
+       returning CMD_BUSY low
+     - Always
+   * - Any other
+     - Either, which is not fixed by the AHB write
+
+CMD_BUSY falls only once a counter copy taken at or after the clear edge has
+been loaded into the registers, so a counter read that starts after you have
+read CMD_BUSY low never returns a count from before the clear. A copy taken
+just before the clear edge can still be on its way when the command completes,
+since copies and commands cross on separate handshakes. Each copy therefore
+carries a toggle that the pipe domain flips at every clear, and the command
+returns the toggle's new value. A copy taken by a pipe domain that was reset
+since the previous copy counts as following the clear, because its counts
+start from zero.
+
+At the nominal clocks (``fabric_clk`` 2 ns, ``pipe_clk`` 640 ps) a copy is
+taken every seven to eight ``fabric_clk`` cycles, and CMD_BUSY stays set for at
+most 11 ``fabric_clk`` cycles after the edge that completes a CLEAR_COUNTERS
+write, counting the edges at which it is sampled high. The other operations
+take at most 7 by the same count.
+
+The resets act on the operation as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - CLEAR_COUNTERS
+   * - ``pipe_rst_n`` while the operation waits for the pipe domain
+     - The counters are zero from the reset. The operation executes once the
+       reset has ended, and CMD_BUSY falls as above
+   * - ``pipe_rst_n`` between the clear and the copy
+     - The first copy after the reset carries the reset and ends the wait.
+       CMD_BUSY never stays set for longer than the reset and one copy
+   * - ``fabric_rst_n`` at any time
+     - The register side forgets the operation. If the pipe domain had
+       already taken the request, it still clears the counters. CMD_BUSY is
+       set from the first ``fabric_clk`` edge in reset until the second
+       counter copy after the reset has been loaded, even if no command was in
+       progress, because a copy from before the clear can still be held in the
+       pipe domain's request. A ``SLOT_CMD`` write in that time gets ERROR
+   * - both
+     - As for ``pipe_rst_n`` and ``fabric_rst_n`` together. CMD_BUSY falls with
+       the second copy after both have ended
+
+The first transfer after a reset ends is served as in section `Resets`_, and a
+counter read then returns zero or a copy loaded after the reset.
 
 Enabling and disabling
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -435,7 +521,7 @@ Only word transfers are served. Every transfer is answered as below.
    * - Unmapped address, ``ahb_hsize`` other than word, or address not word
        aligned
      - ERROR, in two cycles
-   * - ``SLOT_CMD`` write with the reserved operation
+   * - ``SLOT_CMD`` write with operation 3, in releases 1.0 and 1.1
      - One wait state, then ERROR in two cycles
    * - ``SLOT_CMD`` write while CMD_BUSY is set
      - ERROR, in two cycles
@@ -535,7 +621,16 @@ Where requests meet
        pipe domain
      - The pipe domain may see only the second value
    * - SLOT_CMD written while a command is busy
-     - ERROR, and the busy command completes unchanged
+     - ERROR, and the busy command completes unchanged. In release 1.2 this
+       includes the wait of CLEAR_COUNTERS for its copy, after the command
+       has executed in the pipe domain
+   * - CLEAR_COUNTERS against a pass counted at the same pipe edge (release
+       1.2)
+     - The clear wins, and that pass is not counted
+   * - CLEAR_COUNTERS against a counter read while CMD_BUSY is set (release
+       1.2)
+     - The read returns the last copy loaded, from before or after the clear,
+       and which is not fixed
    * - Read and write of one SRAM word at the same edge (inside a partition)
      - Never used. The write of the pass three ahead is taken from a register
        instead of the memory
