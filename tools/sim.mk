@@ -8,7 +8,7 @@ SIM_SEED ?= 1
 SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Unknown-value check of the RTL after reset
-XCHECK_FILES = tools/xcheck.f
+XCHECK_FILES ?= tools/xcheck.f
 XCHECK_SIM = $(POPPY) sim -f $(XCHECK_FILES) -v $(SIM_CELL_MODELS) --top ina_xcheck_tb \
 	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
 
