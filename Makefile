@@ -34,6 +34,35 @@ endif
 THREADS ?= 4
 FOLD_LANES ?= 16
 
+# ECO 1, the counter clear of release 1.2: ECO=1 points the project's checks and the hand-off
+# views at the ECO's layout in build/eco1, which flow/eco1.mk makes from release 1.0's routed
+# top. Release 1.0's own results stay where they are.
+ECO ?=
+ifeq ($(ECO),1)
+ifneq ($(GRADE),)
+$(error ECO 1 is made on release 1.0 only, so ECO=1 takes no GRADE)
+endif
+ECO_LAYOUT := $(BUILD)/eco1
+FLAT_TOP := $(ECO_LAYOUT)
+FLAT := $(ECO_LAYOUT)/flat
+CLOCKS_LAYOUT := $(ECO_LAYOUT)
+CLOCKS := $(ECO_LAYOUT)/clocks
+CLOCKS_SELFTEST := $(ECO_LAYOUT)/clocks_selftest
+POWER := $(ECO_LAYOUT)/power_idle
+POWER_TOP_NETLIST := $(ECO_LAYOUT)/6_final.v
+POWER_TOP_SPEF := $(ECO_LAYOUT)/6_final_ss.spef
+ENGINE_TARGETS_DEF := $(ECO_LAYOUT)/6_final.def
+ENGINE_FLOORPLAN_DEF := $(ECO_LAYOUT)/6_final.def
+SCAN_TOP_DIR := $(ECO_LAYOUT)/scanshift_top
+SCAN_TOP_NETLIST := $(ECO_LAYOUT)/6_final.v
+XCHECK_DIR := $(ECO_LAYOUT)/xcheck
+XCHECK_FILES := $(ECO_LAYOUT)/xcheck.f
+HANDOFF := $(ECO_LAYOUT)/handoff
+LIBERTY_CHECK := $(ECO_LAYOUT)/liberty_check
+else ifneq ($(ECO),)
+$(error ECO is empty for the releases as released or 1 for ECO 1, not '$(ECO)')
+endif
+
 include tools/tools.mk
 include flow/common.mk
 include flow/grid.mk
@@ -47,6 +76,7 @@ include flow/clocks.mk
 include flow/handoff.mk
 include flow/grade.mk
 include flow/dropin.mk
+include flow/eco1.mk
 include model/model.mk
 
 .PHONY: all place test signoff clean
@@ -63,10 +93,11 @@ test:
 	SIGNOFF_FUNCTION=$(SIGNOFF_FUNCTION) THREADS=$(THREADS) bash scripts/run_checks.sh
 
 # Every level rebuilt to GDS, the sign-off command on each, whole, and the
-# project's own checks, for release 1.0 or with GRADE=1750 for the grade, which
-# is also compared with 1.0. SIGNOFF_ARGS passes options such as --record.
+# project's own checks, for release 1.0, with GRADE=1750 for the grade, which
+# is also compared with 1.0, or with ECO=1 for ECO 1 on release 1.0's routed
+# top. SIGNOFF_ARGS passes options such as --record.
 signoff:
-	GRADE='$(GRADE)' SIGNOFF_ARGS='$(SIGNOFF_ARGS)' THREADS=$(THREADS) bash scripts/run_signoff.sh
+	GRADE='$(GRADE)' ECO='$(ECO)' SIGNOFF_ARGS='$(SIGNOFF_ARGS)' THREADS=$(THREADS) bash scripts/run_signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*

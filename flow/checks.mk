@@ -1,6 +1,7 @@
 # Floorplan and scan checks of the placed levels
 
 FLOORPLAN_CHECK_LEFS = $(CELL_LEFS) $(SRAM_LEF)
+ENGINE_FLOORPLAN_DEF ?= $(ENGINE)/5_place.def
 
 # Run both checks, so that a failure of the first still shows the second
 .PHONY: check-floorplan
@@ -11,7 +12,7 @@ check-floorplan: lane-place lane-views top-place
 		--floorplan-log $(LANE)/logs/3_floorplan.log --settings flow/ina_lane.mk \
 		| sed 's/^/ina_lane: /' || status=1; \
 	echo "ina_engine: floorplan check"; \
-	python3 scripts/check_top_floorplan.py $(ENGINE)/5_place.def --lef $(FLOORPLAN_CHECK_LEFS) \
+	python3 scripts/check_top_floorplan.py $(ENGINE_FLOORPLAN_DEF) --lef $(FLOORPLAN_CHECK_LEFS) \
 		--partition-lef $(ENGINE_LANE_LEF) --settings flow/ina_engine.mk --lane-settings flow/ina_lane.mk \
 		| sed 's/^/ina_engine: /' || status=1; \
 	exit $$status

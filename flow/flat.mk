@@ -1,6 +1,6 @@
 # Flat timing of the routed engine
 
-FLAT := $(BUILD)/flat
+FLAT ?= $(BUILD)/flat
 FLAT_THREADS ?= 2
 FLAT_SESSIONS := ss_func ss_shift ff_func ff_shift
 FLAT_LIBS_ss = $(SS_LIB_FILES)

@@ -1,6 +1,6 @@
 # Idle and full-load power of the routed engine
 
-POWER := $(BUILD)/power_idle
+POWER ?= $(BUILD)/power_idle
 POWER_TOP_NETLIST ?= $(ENGINE)/6_final.v
 POWER_LANE_NETLIST ?= $(LANE)/6_final.v
 

@@ -1,6 +1,6 @@
 # Targets that the sign-off command does not measure
 
-XCHECK_DIR = $(BUILD)/xcheck
+XCHECK_DIR ?= $(BUILD)/xcheck
 
 # Later stages give the routed DEF here
 LANE_TARGETS_DEF ?= $(LANE)/6_final.def
