@@ -42,6 +42,8 @@ class Model:
             if master in block_directions:
                 self._block(name, master, connections, block_directions[master])
                 continue
+            if master not in library.cells and not connections:
+                continue
             cell = library.cells[master]
             if master.startswith('ICG'):
                 for pin in ('ENA', 'SE'):
@@ -320,6 +322,59 @@ def find_gates(old, new, signatures, targets, reused):
     return gated
 
 
+def prove_gates(old, new, gated, sources, folder, yosys):
+    """Gated registers whose new next state is not the old one with its gate, by a SAT proof of each"""
+    if not gated:
+        return []
+    labels = sorted(gated)
+    for label in labels:
+        new.points['gate:' + label] = gated[label][1]
+    try:
+        write_logic(old, labels, sources, 'old_logic', f'{folder}/gates_old.v')
+        write_logic(new, ['gate:' + label for label in labels], sources, 'gate_logic', f'{folder}/gates_gate.v')
+    finally:
+        for label in labels:
+            del new.points['gate:' + label]
+    write_logic(new, labels, sources, 'new_logic', f'{folder}/gates_new.v')
+    ports = [f'\\src:{label} ' for label in sources]
+    lines = ['module gated_logic (']
+    lines.append(',\n'.join([f'  input {port}' for port in ports] + [f'  output \\pt:{label} ' for label in labels]))
+    lines.append(');')
+    for label in labels:
+        lines.append(f'  wire \\old:{label} ;')
+        lines.append(f'  wire \\gate:{label} ;')
+    connections = [f'.{port}({port})' for port in ports]
+    lines.append('  old_logic old_part (' + ', '.join(connections + [f'.\\pt:{label} (\\old:{label} )' for label in labels]) + ');')
+    lines.append('  gate_logic gate_part (' + ', '.join(connections + [f'.\\pt:gate:{label} (\\gate:{label} )' for label in labels]) + ');')
+    for label in labels:
+        operator = '&' if gated[label][0] == 'and' else '|'
+        lines.append(f'  assign \\pt:{label}  = \\old:{label}  {operator} \\gate:{label} ;')
+    lines.append('endmodule')
+    with open(f'{folder}/gates_wrap.v', 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    script = f"""read_verilog {folder}/gates_old.v {folder}/gates_gate.v {folder}/gates_new.v {folder}/gates_wrap.v
+flatten
+equiv_make gated_logic new_logic equiv
+hierarchy -top equiv
+equiv_simple
+equiv_status
+"""
+    with open(f'{folder}/gates_prove.ys', 'w') as handle:
+        handle.write(script)
+    result = subprocess.run([yosys, '-q', '-l', f'{folder}/gates_prove.log', '-s', f'{folder}/gates_prove.ys'],
+                            capture_output=True, text=True)
+    log = open(f'{folder}/gates_prove.log').read()
+    summary = re.search(r'Found (\d+) \$equiv cells in equiv:\s+Of those cells (\d+) are proven and (\d+) are unproven',
+                        log)
+    if result.returncode != 0 or not summary:
+        raise SystemExit(f'eco cones: FAIL, the proof of the gates did not run (see {folder}/gates_prove.log)')
+    unproven = [match.group(1) for match in re.finditer(r'Unproven \$equiv \S+: \\pt:(\S+)_gold \\pt:', log)]
+    if int(summary.group(1)) != len(labels) or len(unproven) != int(summary.group(3)):
+        raise SystemExit(f'eco cones: FAIL, the proof covered {summary.group(1)} of {len(labels)} gates '
+                         f'and listed {len(unproven)} of {summary.group(3)} unproven (see {folder}/gates_prove.log)')
+    return unproven
+
+
 def prove_nets(old, new, pairs, sources, folder, yosys):
     """New nets among the pairs that differ from their old partner, by a SAT proof of each"""
     if not pairs:
@@ -428,7 +483,11 @@ def main():
     # Where the new next state is the old one ANDed or ORed with one net of the new netlist, such
     # as the counters' clear, the register keeps its routed cone and a gate joins that net in.
     gated = find_gates(old, new, signatures, targets, reused)
-    print(f'eco cones: {len(gated)} changed registers keep their old logic behind one gate', flush=True)
+    failed = prove_gates(old, new, gated, labels, arguments.out, arguments.yosys)
+    for label in failed:
+        del gated[label]
+    print(f'eco cones: {len(gated)} changed registers keep their old logic behind one gate, '
+          f'{len(failed)} more were found by random values and not proved', flush=True)
     while True:
         cells = set()
         leaves = set()
