@@ -31,6 +31,33 @@ proc find_net {name} {
     return $net
 }
 
+# Tell whether a net has wires or vias above the ECO's top layer
+set eco_top_level [[[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+proc wired_high {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $::eco_top_level} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -60,10 +87,34 @@ proc loads {net} {
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 global_route -start_incremental
 
-# Note the start's cells, the fill taken out
+# Note the start's cells, their places and the pins of its nets
 set start_cells [dict create]
+set start_places [dict create]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [[$inst getMaster] getName]
+    dict set start_places [$inst getName] [$inst getLocation]
+}
+
+# List the start's cells that a step moved, fill aside
+proc moved_cells {step} {
+    set moved {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::start_places $name] && [dict get $::start_places $name] ne [$inst getLocation]} {
+            if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+                continue
+            }
+            lappend moved "$name [$inst getPlacementStatus]"
+        }
+    }
+    puts "eco1: [llength $moved] cells of the start moved by $step [lrange $moved 0 9]"
+    return $moved
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set start_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
 }
 
 # Index the start's registers by their name without the cell suffix
@@ -295,6 +346,7 @@ puts "eco1: [llength $rewired] register and port inputs taken from the new cones
 # Remove the gates left without load, over and over
 set removed {}
 set removed_sites {}
+set removed_upper {}
 while 1 {
     set dead {}
     foreach inst [dead_gates] {
@@ -306,6 +358,11 @@ while 1 {
         break
     }
     foreach inst $dead {
+        foreach iterm [signal_outputs $inst] {
+            if {[$iterm getNet] ne "NULL" && [wired_high [$iterm getNet]]} {
+                lappend removed_upper [[$iterm getNet] getName]
+            }
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
                 dict set touched [[$iterm getNet] getName] 1
@@ -539,6 +596,9 @@ dict for {inst xy} $start {
     $inst setPlacementStatus PLACED
 }
 detailed_placement
+if {[llength [moved_cells "the new cells' placement"]]} {
+    error "eco1: the new cells' placement moved cells of the start"
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -569,6 +629,8 @@ proc buffer_branches {net} {
     }
     return $branches
 }
+# A net wired above M5 in the start is taken only where no branch below serves, since each net
+# that the patch touches is routed again below M6.
 set moved_loads 0
 set branch_cache [dict create]
 dict for {inst xy} $start {
@@ -586,7 +648,12 @@ dict for {inst xy} $start {
         }
         set best $net
         set best_distance {}
-        foreach branch [dict get $branch_cache $net] {
+        set branches [dict get $branch_cache $net]
+        set low [lmap branch $branches {expr {[wired_high $branch] ? [continue] : $branch}}]
+        if {[llength $low]} {
+            set branches $low
+        }
+        foreach branch $branches {
             set driver {}
             foreach other [$branch getITerms] {
                 if {[$other isOutputSignal]} {
@@ -634,6 +701,20 @@ set count [expr {max(1, [dict size $start])}]
 puts [format "eco1: new cells moved %.1f um on average from their start, %.1f um from the nearest removed cell" \
     [expr {$moved / $count}] [expr {$from_site / $count}]]
 
+# List the changed nets that the start wired above M5, and those of removed gates
+# Each is routed again below M6 or removed, so its upper wires go, and the frozen check lists it.
+set upper [open $reports/eco1_upper_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [wired_high $net]} {
+        puts $upper $name
+    }
+}
+foreach name [lsort -unique $removed_upper] {
+    puts $upper $name
+}
+close $upper
+
 # Route the changed nets globally, below M6
 # Every layer from M6 up is closed to the new routes, so the start's wires there stay as they
 # are and the new wires keep to M2 to M5.
@@ -677,20 +758,40 @@ global_route -start_incremental
 # The new cones come from synthesis unsized and unbuffered, so limits and setup are mended
 # here. Hold is judged on the extracted wires after routing.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(ECO_SETUP_REPAIR_OPTIONS)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves {*}$::env(ECO_SETUP_REPAIR_OPTIONS)
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $open_cells $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_places [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set open_cells $inst 1
+detailed_placement
+# Put back any start cell that the repair shifted, and legalize the new cells around it
+set moved [moved_cells "the repair"]
+if {[llength $moved]} {
+    foreach entry $moved {
+        set inst [$block findInst [lindex $entry 0]]
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocation {*}[dict get $start_places [lindex $entry 0]]
+        $inst setPlacementStatus $status
+    }
+    set relocked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend relocked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $relocked {
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength [moved_cells "placement again"]]} {
+        error "eco1: cells of the start still move"
     }
 }
-detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -33,7 +33,7 @@ foreach name $touched_names {
     dict set touched $name 1
 }
 # Nets with wires on the lower layers over a new cell stay free, so the router can reach the
-# cell's pins.
+# cell's pins, unless they also have wires above the ECO's top layer.
 set margin [expr {int($::env(ECO_ACCESS_MARGIN) * $dbu)}]
 set bin [expr {4 * $margin}]
 set cell_bins [dict create]
@@ -68,6 +68,7 @@ proc over_new_cell {shape} {
     return 0
 }
 
+set top_level [[[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
 set held_wires [dict create]
 set free_nets 0
 set shape [odb::dbShape]
@@ -78,11 +79,31 @@ foreach net [$block getNets] {
         continue
     }
     set free 0
+    set high 0
     $shapes begin $wire
-    while {!$free && [$shapes next $shape]} {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] <= 3 && [over_new_cell $shape]} {
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            if {[[$via getTopLayer] getRoutingLevel] > $top_level} {
+                set high 1
+                break
+            }
+            continue
+        }
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level > $top_level} {
+            set high 1
+            break
+        }
+        if {$level <= 3 && [over_new_cell $shape]} {
             set free 1
         }
+    }
+    if {$high} {
+        set free 0
     }
     if {$free} {
         incr free_nets
@@ -108,8 +129,8 @@ foreach net [$block getNets] {
 }
 puts "eco1: [dict size $held_wires] nets held as fixed shapes while the changed nets are routed, $free_nets over new cells left free"
 
-# Route the changed nets in detail
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $::env(ROUTE_SEED) -verbose 1
+# Route the changed nets in detail, below M6
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $::env(ECO_TOP_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1
 
 # Give the held nets their own wires back
 dict for {net wire} $held_wires {
