@@ -165,3 +165,36 @@ $(ECO1)/xcheck.f: tools/xcheck.f $(ECO1_SOURCES)
 eco1-gds: $(ECO1)/6_final.gds
 eco1-views: $(ECO1)/views/ina_engine.lef
 eco1-final: $(ECO1)/6_final.odb $(ECO1)/6_final.gds $(ECO1)/views/ina_engine.lef
+
+# The ECO's abstract against release 1.0's, pin by pin, and its timing models on every port arc
+.PHONY: eco1-dropin eco1-liberty-compare
+eco1-dropin: $(ECO1)/views/ina_engine.lef
+	@echo "ina_engine: ECO 1's abstract against release 1.0's"
+	@python3 scripts/check_dropin.py $(ENGINE)/views/ina_engine.lef $(ECO1)/views/ina_engine.lef --macro ina_engine \
+		| sed 's/^/ina_engine: /'
+
+eco1-liberty-compare: $(ECO1)/views/ina_engine.lef
+	@mkdir -p $(ECO1)/liberty_compare
+	@python3 scripts/compare_liberty_grades.py $(ENGINE)/views $(ECO1)/views \
+		--cell ina_engine --corners ss tt ff --report $(ECO1)/liberty_compare/table.txt
+
+# Releases 1.0 and 1.1 as released: their layouts against the sums of their release notes
+.PHONY: check-release-sums check-release-sums-selftest
+check-release-sums:
+ifeq ($(GRADE),)
+	@python3 scripts/check_release_sums.py runs/release-1.0.rst $(BUILD)
+else
+	@python3 scripts/check_release_sums.py runs/release-1.1.rst $(BUILD) --after '1.75 GHz grade (build/1750'
+endif
+
+# A note with one sum changed must fail
+check-release-sums-selftest:
+	@mkdir -p $(BUILD)/release_sums
+	@sed '0,/^   [0-9a-f]\{64\}  ina_engine\/6_final.def/s//   0000000000000000000000000000000000000000000000000000000000000000  ina_engine\/6_final.def/' \
+		runs/release-1.0.rst > $(BUILD)/release_sums/changed.rst
+	@if python3 scripts/check_release_sums.py $(BUILD)/release_sums/changed.rst $(BUILD) > $(BUILD)/release_sums/selftest.log; then \
+		echo "check-release-sums-selftest: FAIL, a changed sum passed"; exit 1; \
+	fi
+	@grep -q 'ina_engine/6_final.def .*FAIL' $(BUILD)/release_sums/selftest.log \
+		|| { echo "check-release-sums-selftest: FAIL, the changed sum is not named"; exit 1; }
+	@echo "check-release-sums-selftest: PASS, a changed sum of ina_engine/6_final.def fails the check"
