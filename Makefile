@@ -58,6 +58,7 @@ SCAN_TOP_NETLIST := $(ECO_LAYOUT)/6_final.v
 XCHECK_DIR := $(ECO_LAYOUT)/xcheck
 XCHECK_FILES := $(ECO_LAYOUT)/xcheck.f
 HANDOFF := $(ECO_LAYOUT)/handoff
+HANDOFF_TOP := $(ECO_LAYOUT)
 LIBERTY_CHECK := $(ECO_LAYOUT)/liberty_check
 else ifneq ($(ECO),)
 $(error ECO is empty for the releases as released or 1 for ECO 1, not '$(ECO)')

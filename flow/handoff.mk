@@ -1,6 +1,7 @@
 # Hand-off of the routed engine
 
 HANDOFF ?= $(BUILD)/handoff
+HANDOFF_TOP ?= $(ENGINE)
 HANDOFF_FOLDERS := gds lef lib netlist spef sdc
 HANDOFF_SDC := $(sort $(foreach level,ina_engine ina_lane,$(foreach mode,func shift,constraints/$(level)$(GRADE_SUFFIX).$(mode).sdc)))
 
@@ -15,9 +16,9 @@ HANDOFF_KIT_ff = $(FF_LIB_FILES)
 HANDOFF_SPEF_ina_lane_ss = $(LANE)/6_final_ss.spef
 HANDOFF_SPEF_ina_lane_tt = $(LANE)/views/ina_lane_tt.spef
 HANDOFF_SPEF_ina_lane_ff = $(LANE)/6_final_ff.spef
-HANDOFF_SPEF_ina_engine_ss = $(ENGINE)/6_final_ss.spef
-HANDOFF_SPEF_ina_engine_tt = $(ENGINE)/views/ina_engine_tt.spef
-HANDOFF_SPEF_ina_engine_ff = $(ENGINE)/6_final_ff.spef
+HANDOFF_SPEF_ina_engine_ss = $(HANDOFF_TOP)/6_final_ss.spef
+HANDOFF_SPEF_ina_engine_tt = $(HANDOFF_TOP)/views/ina_engine_tt.spef
+HANDOFF_SPEF_ina_engine_ff = $(HANDOFF_TOP)/6_final_ff.spef
 HANDOFF_CORNER_NAME_ss = SS
 HANDOFF_CORNER_NAME_tt = TT
 HANDOFF_CORNER_NAME_ff = FF
@@ -45,13 +46,13 @@ endef
 handoff:
 	@mkdir -p $(HANDOFF)
 	@rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_FOLDERS) contents.txt manifest.txt)
-	$(call handoff_copy,gds/ina_engine.gds,$(ENGINE)/6_final.gds,$(ENGINE)/6_final.def $(LANE)/6_final.gds,GDS of the routed top with the eight routed partitions inside)
+	$(call handoff_copy,gds/ina_engine.gds,$(HANDOFF_TOP)/6_final.gds,$(HANDOFF_TOP)/6_final.def $(LANE)/6_final.gds,GDS of the routed top with the eight routed partitions inside)
 	$(call handoff_copy,gds/ina_lane.gds,$(LANE)/6_final.gds,$(LANE)/6_final.def,GDS of the routed partition)
-	$(call handoff_copy,lef/ina_engine.lef,$(ENGINE)/views/ina_engine.lef,$(ENGINE)/6_final.odb,Abstract of the routed top)
-	$(foreach corner,ss tt ff,$(call handoff_copy,lib/ina_engine_$(corner).lib,$(ENGINE)/views/ina_engine_$(corner).lib,$(ENGINE)/6_final.odb,Timing model of the routed top at $(HANDOFF_CORNER_NAME_$(corner)) without port drivers))
-	$(call handoff_copy,netlist/ina_engine.v,$(ENGINE)/6_final.v,$(ENGINE)/6_final.odb,Routed gate netlist of the top that instantiates ina_lane)
+	$(call handoff_copy,lef/ina_engine.lef,$(HANDOFF_TOP)/views/ina_engine.lef,$(HANDOFF_TOP)/6_final.odb,Abstract of the routed top)
+	$(foreach corner,ss tt ff,$(call handoff_copy,lib/ina_engine_$(corner).lib,$(HANDOFF_TOP)/views/ina_engine_$(corner).lib,$(HANDOFF_TOP)/6_final.odb,Timing model of the routed top at $(HANDOFF_CORNER_NAME_$(corner)) without port drivers))
+	$(call handoff_copy,netlist/ina_engine.v,$(HANDOFF_TOP)/6_final.v,$(HANDOFF_TOP)/6_final.odb,Routed gate netlist of the top that instantiates ina_lane)
 	$(call handoff_copy,netlist/ina_lane.v,$(LANE)/6_final.v,$(LANE)/6_final.odb,Routed gate netlist of the partition)
-	$(foreach level,ina_engine ina_lane,$(foreach corner,ss tt ff,$(call handoff_copy,spef/$(level)_$(corner).spef,$(HANDOFF_SPEF_$(level)_$(corner)),$(if $(filter ina_lane,$(level)),$(LANE),$(ENGINE))/6_final.v,Parasitics of the routed $(level) at $(HANDOFF_CORNER_NAME_$(corner)))))
+	$(foreach level,ina_engine ina_lane,$(foreach corner,ss tt ff,$(call handoff_copy,spef/$(level)_$(corner).spef,$(HANDOFF_SPEF_$(level)_$(corner)),$(if $(filter ina_lane,$(level)),$(LANE),$(HANDOFF_TOP))/6_final.v,Parasitics of the routed $(level) at $(HANDOFF_CORNER_NAME_$(corner)))))
 	$(foreach sdc,$(HANDOFF_SDC),$(call handoff_copy,sdc/$(notdir $(sdc)),$(sdc),,Constraints of $(word 1,$(subst ., ,$(notdir $(sdc)))) in $(HANDOFF_MODE_NAME_$(word 2,$(subst ., ,$(notdir $(sdc)))))))
 	@{ printf '%-28s %12s  %-64s  %s\n' File Bytes SHA-256 Contents; \
 	while IFS=$$'\t' read -r name source text; do \
@@ -88,7 +89,7 @@ LIBERTY_SAMPLE_ina_engine := \
 LIBERTY_SAMPLE_ina_lane := \
 	in_slice[5]:pipe_clk in_slice[300]:pipe_clk out_slice[5]:pipe_clk out_slice[400]:pipe_clk \
 	ctl_fold:pipe_clk ctl_fwd[0]:pipe_clk ctl_slot[6]:pipe_clk ctl_write:pipe_clk
-LIBERTY_LEVEL_ina_engine = $(ENGINE)
+LIBERTY_LEVEL_ina_engine = $(HANDOFF_TOP)
 LIBERTY_LEVEL_ina_lane = $(LANE)
 LIBERTY_PARTITION_ina_engine := ina_lane
 

@@ -37,7 +37,9 @@ signoff_step() {
     step "$name" signoff "$@"
 }
 
-for level in ina_lane ina_engine ina_lane_1750 ina_engine_1750; do
+# ECO 1's testbench, model and RTL are patched copies, made before its function is judged
+step eco1-sources make eco1-sources
+for level in ina_lane ina_engine ina_lane_1750 ina_engine_1750 ina_engine_eco1; do
     signoff_step "$level-function" run "signoff/$level.toml" --only "$SIGNOFF_FUNCTION" --out "$out/$level-function"
 done
 
@@ -58,6 +60,13 @@ step targets make check-targets
 step xcheck make check-x
 step scan make check-scan
 
+# ECO 1 on release 1.0's routed top, through detailed routing, its equivalence with the patched
+# RTL, and the frozen check against 1.0's routed top
+step eco1-flow make eco1-route THREADS="$THREADS"
+step eco1-routed python3 scripts/check_routed.py ina_engine_eco1 build/eco1/reports
+step eco1-equiv make eco1-equiv THREADS="$THREADS"
+signoff_step ina_engine_eco1-frozen run signoff/ina_engine_eco1.toml --only frozen --out "$out/ina_engine_eco1-frozen"
+
 # The 1.75 GHz grade, built and checked as release 1.0, and compared with it
 grade=1750
 gbuild=build/$grade
@@ -77,6 +86,11 @@ step targets-$grade make check-targets GRADE=$grade
 step scan-$grade make check-scan GRADE=$grade
 step top-views make top-views THREADS="$THREADS"
 step top-views-$grade make top-views GRADE=$grade THREADS="$THREADS"
+
+# Releases 1.0 and 1.1 rebuild byte for byte, whatever ECO 1 adds
+step release-sums make top-gds check-release-sums THREADS="$THREADS"
+step release-sums-$grade make top-gds check-release-sums GRADE=$grade THREADS="$THREADS"
+step release-sums-selftest make check-release-sums-selftest
 step dropin-$grade make check-dropin GRADE=$grade
 step dropin-selftest make check-dropin-selftest
 step clocks-selftest make check-clocks-selftest

@@ -5,8 +5,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 grade=${GRADE:-}
+eco=${ECO:-}
 suffix=${grade:+_$grade}
 build=build${grade:+/$grade}
+if [ -n "$eco" ]; then
+    build=build/eco1
+fi
 out=$build/signoff_steps
 rm -rf "$out"
 mkdir -p "$out"
@@ -59,18 +63,33 @@ else
     step top-flow reference top-route top-gds top-views THREADS="$THREADS"
 fi
 
+# ECO 1 on release 1.0's routed top, and its equivalence with the patched RTL
+if [ -n "$eco" ]; then
+    step eco-flow make eco1-final THREADS="$THREADS"
+    step eco-equiv make eco1-equiv THREADS="$THREADS"
+fi
+
 # One whole run at a time, the partition first, since the top's levels check reads its result
 step "ina_lane$suffix" whole_run "ina_lane$suffix" PASS
-step "ina_engine$suffix" whole_run "ina_engine$suffix" OPEN
+if [ -n "$eco" ]; then
+    step ina_engine_eco1 whole_run ina_engine_eco1 OPEN
+else
+    step "ina_engine$suffix" whole_run "ina_engine$suffix" OPEN
+fi
 
 # The project's own checks
-step floorplan make check-floorplan GRADE="$grade"
-step targets make check-targets GRADE="$grade"
-step xcheck make check-x GRADE="$grade" THREADS="$THREADS"
-step scan make check-scan GRADE="$grade" THREADS="$THREADS"
-step flat-timing make flat-timing GRADE="$grade"
-step idle-power make check-power-idle GRADE="$grade" THREADS="$THREADS"
-if [ -n "$grade" ]; then
+if [ -n "$eco" ]; then
+    make --no-print-directory build/eco1/xcheck.f > /dev/null
+fi
+step floorplan make check-floorplan GRADE="$grade" ECO="$eco"
+step targets make check-targets GRADE="$grade" ECO="$eco"
+step xcheck make check-x GRADE="$grade" ECO="$eco" THREADS="$THREADS"
+step scan make check-scan GRADE="$grade" ECO="$eco" THREADS="$THREADS"
+step flat-timing make flat-timing GRADE="$grade" ECO="$eco"
+step idle-power make check-power-idle GRADE="$grade" ECO="$eco" THREADS="$THREADS"
+if [ -n "$eco" ]; then
+    step clocks make check-clocks ECO="$eco"
+elif [ -n "$grade" ]; then
     # Release 1.0's layouts as its own run builds them: the partition routed and its views
     # made from the routed database in a second make, then the top. top-views alone would
     # take the partition's views from its placement, and the top's tree then fails.
