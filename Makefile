@@ -57,6 +57,7 @@ SCAN_TOP_DIR := $(ECO_LAYOUT)/scanshift_top
 SCAN_TOP_NETLIST := $(ECO_LAYOUT)/6_final.v
 XCHECK_DIR := $(ECO_LAYOUT)/xcheck
 XCHECK_FILES := $(ECO_LAYOUT)/xcheck.f
+XCHECK_DESIGN := designs/ina_engine_eco1.json
 HANDOFF := $(ECO_LAYOUT)/handoff
 HANDOFF_TOP := $(ECO_LAYOUT)
 LIBERTY_CHECK := $(ECO_LAYOUT)/liberty_check

@@ -159,7 +159,7 @@ eco1-equiv: $(ECO1)/6_final.odb $(ECO1_SOURCES)
 
 # Source list of the four-state check, on the patched RTL
 $(ECO1)/xcheck.f: tools/xcheck.f $(ECO1_SOURCES)
-	@sed -e 's#^+incdir+rtl#+incdir+$(ECO1)/rtl#' -e 's#^rtl/#$(ECO1)/rtl/#' tools/xcheck.f > $@
+	@{ echo '+define+INA_COUNTER_CLEAR'; sed -e 's#^+incdir+rtl#+incdir+$(ECO1)/rtl#' -e 's#^rtl/#$(ECO1)/rtl/#' tools/xcheck.f; } > $@
 
 .PHONY: eco1-final eco1-gds eco1-views
 eco1-gds: $(ECO1)/6_final.gds

@@ -1,6 +1,7 @@
 # Targets that the sign-off command does not measure
 
 XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_DESIGN ?= designs/ina_engine.json
 
 # Later stages give the routed DEF here
 LANE_TARGETS_DEF ?= $(LANE)/6_final.def
@@ -24,7 +25,8 @@ check-targets:
 check-x:
 	@mkdir -p $(XCHECK_DIR)
 	@test -n '$(XCHECK_SIM)' || { echo "check-x: no simulator command, tools/sim.mk is not included"; exit 1; }
-	@python3 scripts/check_x.py --log $(XCHECK_DIR)/xcheck.log --file-list $(XCHECK_FILES) -- $(XCHECK_SIM)
+	@python3 scripts/check_x.py --log $(XCHECK_DIR)/xcheck.log --file-list $(XCHECK_FILES) --design $(XCHECK_DESIGN) \
+		-- $(XCHECK_SIM)
 
 # Scan shift through every chain of the routed partition, and of the routed top
 # with the partition netlist in each of its eight places

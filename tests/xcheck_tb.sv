@@ -201,6 +201,14 @@ module ina_xcheck_tb;
   // outside a write data phase, as the bus protocol allows.
   longint transfers_done;
   longint transfer_errors;
+
+  // The unmapped read always errs. Operation 3 of SLOT_CMD errs too, except with ECO 1's counter
+  // clear, which gives it a meaning.
+`ifdef INA_COUNTER_CLEAR
+  localparam int EXPECTED_ERRORS = 1;
+`else
+  localparam int EXPECTED_ERRORS = 2;
+`endif
   longint transfer_timeouts;
 
   task automatic bus_idle();
@@ -385,10 +393,10 @@ module ina_xcheck_tb;
              "passes", ok ? "PASS" : "FAIL", passes_taken, dispositions[0], dispositions[1], dispositions[2],
              dispositions[3], finished ? "" : ", run did not finish");
 
-    ok = finished && transfers_done > 0 && transfer_timeouts == 0 && transfer_errors == 2;
+    ok = finished && transfers_done > 0 && transfer_timeouts == 0 && transfer_errors == EXPECTED_ERRORS;
     failed |= !ok;
-    $display("xcheck: %s %s, %0d completed, %0d errors of 2 expected, %0d timed out", "transfers",
-             ok ? "PASS" : "FAIL", transfers_done, transfer_errors, transfer_timeouts);
+    $display("xcheck: %s %s, %0d completed, %0d errors of %0d expected, %0d timed out", "transfers",
+             ok ? "PASS" : "FAIL", transfers_done, transfer_errors, EXPECTED_ERRORS, transfer_timeouts);
 
     if (failed)
       $error("xcheck: unknown control outputs or an incomplete run");
