@@ -392,16 +392,34 @@ def check_scan(report, layout, macros, chains, keep_plain=(), lock_up=False):
             loose.append(name)
         else:
             heads.add(source(scan_in)[0])
+    # A chain may also run into a hardened partition, whose own scan input then heads it
+    for (component, pin), net in pin_net.items():
+        if component != "PIN" and pin.startswith("scan_in") and component in layout.components \
+                and not FLOP.match(layout.components[component][0]):
+            heads.add(source(net)[0])
     inputs = [pin for pin in layout.pins if pin.startswith("scan_in[") and pin_net.get(("PIN", pin)) in heads]
     latches = [name for name, component in layout.components.items() if LATCH.match(component[0])]
+
+    # A chain that leaves through a partition ends on that partition's lock-up latch
+    ends_in_partition = 0
+    for pin in layout.pins:
+        if not pin.startswith("scan_out[") or ("PIN", pin) not in pin_net:
+            continue
+        for component, component_pin in net_pins.get(source(pin_net[("PIN", pin)])[0], []):
+            if component != "PIN" and component_pin.startswith("scan_out") and component in layout.components \
+                    and not LATCH.match(layout.components[component][0]):
+                ends_in_partition += 1
+                break
     limit = "%d chains" % chains
     if scan_flops and len(loose) == len(scan_flops):
         report.line("scan chains", "not stitched yet, every SI takes its own D", limit, "OPEN")
     elif loose:
         report.line("scan chains", "%d of %d flops left off the chains" % (len(loose), len(scan_flops)), limit, False)
     else:
-        ends = len(latches) >= chains or not lock_up
-        report.line("scan chains", "%d inputs, %d lock-up latches" % (len(inputs), len(latches)),
+        ends = len(latches) + ends_in_partition >= chains or not lock_up
+        report.line("scan chains", "%d inputs, %d lock-up latches%s" % (
+                        len(inputs), len(latches),
+                        ", %d chains end in partitions" % ends_in_partition if ends_in_partition else ""),
                     limit + (", each with a lock-up latch" if lock_up else ""),
                     bool(scan_flops) and len(inputs) == chains and ends)
 
