@@ -198,3 +198,19 @@ check-release-sums-selftest:
 	@grep -q 'ina_engine/6_final.def .*FAIL' $(BUILD)/release_sums/selftest.log \
 		|| { echo "check-release-sums-selftest: FAIL, the changed sum is not named"; exit 1; }
 	@echo "check-release-sums-selftest: PASS, a changed sum of ina_engine/6_final.def fails the check"
+
+# Worst setup at SS and hold at FF of the changed logic, before the ECO (release 1.0) and after
+.PHONY: eco1-changed-paths
+eco1-changed-paths: $(ECO1)/6_final.odb $(ECO1)/eco_edits.txt
+	@mkdir -p $(ECO1)/changed_paths
+	@for layout in $(ENGINE) $(ECO1); do \
+		for corner in ss ff; do \
+			name=$$(basename $$layout); \
+			env $(ENGINE_PNR_ENV) LAYOUT=$$layout CORNER=$$corner CHANGED_LIST=$(ECO1)/eco_changed.txt \
+				REPORT_PREFIX=$(ECO1)/changed_paths/$$name \
+				LIB_FILES="$$( [ $$corner = ss ] && echo '$(SS_LIB_FILES) $(ENGINE_LANE_LIB)' || echo '$(FF_LIB_FILES) $(ENGINE_LANE_LIB_FF)')" \
+				$(PNR) -log $(ECO1)/changed_paths/$${name}_$$corner.log flow/eco1/changed_paths.tcl > /dev/null 2>&1 \
+				|| { tail -20 $(ECO1)/changed_paths/$${name}_$$corner.log; exit 1; }; \
+			echo "$$name: $$(cat $(ECO1)/changed_paths/$${name}_$${corner}_summary.txt)"; \
+		done; \
+	done
