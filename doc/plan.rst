@@ -950,3 +950,85 @@ about 80 minutes, with the four audit checks failed under their ``tool:``
 rows in ``signoff/pending``, and judges levels, goals and record in the same
 run. ``make signoff`` expects that verdict (OPEN, or FAIL in a release run)
 and accepts it only while every failed check is listed.
+
+ECO 1: counter clear (release 1.2)
+----------------------------------
+
+Release 1.2 is release 1.0 with one functional ECO: ``SLOT_CMD`` operation 3
+clears the four disposition counters (:doc:`interface`, section Counter clear
+(release 1.2)). The partitions stay as hardened, and the top keeps 1.0's
+outline, pins, clock tree and wires from M6 up. The 1.75 GHz grade does not
+carry the ECO.
+
+The frozen RTL, testbench and reference model stay as they are, so ``make``
+rebuilds 1.0's database. The ECO's changes are patches in
+``eco/counter_clear/`` that ``make eco1-sources`` applies to copies under
+``build/eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Block
+     - Change
+   * - ``ina_occupancy``
+     - The counters' synchronous clear also takes the command's execute
+       strobe with operation 3. A pass counted at that edge is lost
+   * - ``ina_cmd_receive``
+     - A clear toggle, reset by the pipe reset, flips at each counter clear,
+       at the edge that raises ``cmd_ack``
+   * - ``ina_stat_send``
+     - Each counter copy carries the toggle as bit 131 of ``stat_data``
+   * - ``ina_cmd_send``
+     - After operation 3 completes, CMD_BUSY holds until a copy loaded with
+       the toggle that the command returned, or one from a reset pipe domain.
+       After a fabric reset it holds until the second copy after the reset
+   * - ``ina_regs``
+     - Operation 3 no longer errs. The write keeps its wait state
+
+The toggle crosses as data of the command handshake, read when the
+synchronized acknowledge completes the command, and as data of the counter
+copy. Both are listed among the returned values of the sign-off crossings.
+
+ECO stages
+~~~~~~~~~~
+
+``make eco1-final`` runs the ECO on 1.0's routed top (``build/ina_engine``)
+into ``build/eco1``, a script for each step.
+
+#. Synthesis of the patched RTL by 1.0's synthesis script and settings.
+#. ``scripts/eco_cones.py`` finds the registers and output ports whose next
+   state or function changed. It compares 1.0's and the patched netlist by
+   random values, with registers paired by name, and proves every point that
+   the values leave equal by SAT, since a decoded address is rarely reached at
+   random. Where a changed register's new next state is its old one ANDed or
+   ORed with one net, as for the 128 counter bits, the register keeps its
+   routed cone and one gate joins that net in. Each such gate is proved by SAT
+   too. Other changed points get their whole new cone, which reads a net of
+   the routed start where one is proved equal and lies no deeper.
+#. ``flow/eco1/patch.tcl`` adds the new cells and registers, drives the
+   changed register inputs and ports (``ahb_hresp`` and ``ahb_hreadyout``
+   among them) from them, and removes the gates left without load. New
+   registers become scan flops on the clock leaf of a neighbour in their
+   domain, stitched into the shortest spine chain of their clock, never ahead
+   of a synchronizer's stage. The new cells start at the mean of the nets
+   they connect and are legalized with every other cell locked. New loads on
+   a buffered net of the start take the nearest branch of its buffer tree.
+   Global routing is closed above M5. Limits and setup are repaired on the
+   global routes with every other cell and net held.
+#. ``flow/eco1/route.tcl`` routes the changed nets in detail on M2 to M5,
+   while every other net is held as fixed shapes, and then fills the rows.
+#. Timing at SS and FF, the GDS, and the abstract and timing views.
+
+``make eco1-equiv`` proves the ECO's routed netlist equal to the patched RTL,
+``make eco1-changed-paths`` compares the changed logic's worst paths with
+1.0's, and the sign-off configuration ``ina_engine_eco1`` judges the layout
+against 1.0's routed top in its frozen check. The exceptions of that check,
+the new registers, the removed gates and the changed nets that 1.0 wired above
+M5, are written into the configuration by ``scripts/eco_frozen_except.py``
+from the ECO stage's own lists. The run record is ``runs/eco1-route-1.rst``.
+
+The ECO is all-layer, not metal-only: 1.0 has no spare cells, so the new
+cells are placed in the spine. Its size follows the Size row of the ECO's
+plan: the counters keep their cones behind one gate each instead of
+replacing about 500 cells.

@@ -214,3 +214,13 @@ eco1-changed-paths: $(ECO1)/6_final.odb $(ECO1)/eco_edits.txt
 			echo "$$name: $$(cat $(ECO1)/changed_paths/$${name}_$${corner}_summary.txt)"; \
 		done; \
 	done
+
+# Picture of the ECO's routed top
+$(ECO1)/6_final.png: $(ECO1)/6_final.odb flow/common/draw.tcl
+	@env $(ENGINE_PNR_ENV) LAYOUT_DEF=$(ECO1)/6_final.def IMAGE=$@ \
+		$(DRAW) flow/common/draw.tcl > $(ECO1)/logs/6_final_draw.log 2>&1 \
+		|| { tail -20 $(ECO1)/logs/6_final_draw.log; exit 1; }
+	@grep '^draw: ' $(ECO1)/logs/6_final_draw.log | sed 's/^draw: /eco1: /'
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/6_final.png
