@@ -575,6 +575,78 @@ stage's outputs must still meet the minimum budget of 0 ps after the mean
 arrival, as in 1.0; timed with the engine's constraints, hold passes at FF on
 every input (flat timing, grade-route-1).
 
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is release 1.0 with ECO 1, which gives ``SLOT_CMD`` operation 3
+the meaning CLEAR_COUNTERS (:doc:`interface`, section Counter clear (release
+1.2)). The 1.75 GHz grade (release 1.1) does not carry it and answers
+operation 3 with ERROR, as 1.0 does. Software sees these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Behaviour
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - ``SLOT_CMD`` write of operation 3
+     - One wait state, then ERROR
+     - One wait state, then OKAY, and the four counters are cleared
+   * - CMD_BUSY after operation 3
+     - (not started)
+     - At most 11 ``fabric_clk`` cycles, until a counter copy taken after
+       the clear is loaded
+   * - CMD_BUSY after a fabric reset
+     - Set only while a command that the pipe domain took is finishing
+     - Also set until the second counter copy after the reset has been
+       loaded, about ten cycles after the reset ends with the pipe domain
+       running. A ``SLOT_CMD`` write then gets ERROR
+
+Nothing else changes at the ports. The ECO keeps 1.0's die, pins, supply
+pins, clock tree and every wire from M6 up: ``make eco1-dropin`` finds all
+8,357 pins of the abstract equal to 1.0's. Build the hand-off files of
+release 1.2 with ``make handoff ECO=1``, into ``build/eco1/handoff``.
+
+The timing models of release 1.2 were compared with 1.0's on every port arc
+(``make eco1-liberty-compare``, table in
+``build/eco1/liberty_compare/table.txt``). Only the arcs of the AHB-Lite
+slave moved: the clock-to-output of ``ahb_hresp`` and ``ahb_hreadyout``,
+whose logic the ECO rebuilt, and the constraints at ``ahb_hwdata``, which
+the patched command logic reads.
+
+.. list-table:: Release 1.2 minus 1.0, in ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Mean over all ports, SS
+     - Largest, SS
+     - Largest, FF
+   * - Clock to output
+     - +0.04
+     - +85.0 at ``ahb_hreadyout``
+     - +45.0 at ``ahb_hreadyout``
+   * - Setup at the inputs
+     - -0.01
+     - -40.8 at ``ahb_hwdata[16]``
+     - -17.5 at ``ahb_hwdata[16]``
+   * - Hold at the inputs
+     - -0.01
+     - -46.9 at ``ahb_hwdata[13]``
+     - -21.8 at ``ahb_hwdata[13]``
+   * - Clock-tree path, latest
+     - +0.13
+     - +0.32 at ``fabric_clk``
+     - +0.24 at ``fabric_clk``
+   * - Pin capacitance (fF)
+     - 0.00
+     - +0.77 at ``fabric_clk``
+     - +0.77 at ``fabric_clk``
+
+The AHB-Lite ports keep their budgets of 1 ns in each direction, which the
+ECO's layout meets in sign-off.
+
 What is open
 ------------
 
