@@ -89,6 +89,11 @@ step flat-timing make flat-timing GRADE="$grade" ECO="$eco"
 step idle-power make check-power-idle GRADE="$grade" ECO="$eco" THREADS="$THREADS"
 if [ -n "$eco" ]; then
     step clocks make check-clocks ECO="$eco"
+    step release-sums reference top-gds check-release-sums THREADS="$THREADS"
+    step dropin make eco1-dropin
+    step liberty-compare make eco1-liberty-compare
+    step changed-paths make eco1-changed-paths
+    step liberty make check-liberty ECO="$eco"
 elif [ -n "$grade" ]; then
     # Release 1.0's layouts as its own run builds them: the partition routed and its views
     # made from the routed database in a second make, then the top. top-views alone would
