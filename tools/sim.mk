@@ -22,3 +22,7 @@ SCAN_SIM = $(POPPY) sim -f $(SCAN_DIR)/scan_shift.f --top ina_scan_shift_tb \
 SCAN_TOP_THREADS = $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 SCAN_TOP_SIM = $(POPPY) sim -f $(SCAN_TOP_DIR)/scan_shift.f --top ina_scan_shift_top_tb \
 	--timescale 1ns/1ps -nospecify --threads $(SCAN_TOP_THREADS) --seed $(SIM_SEED)
+
+# Copies in flight at ECO 1's counter clear, on the patched RTL
+ECO1_COPY_SIM = $(POPPY) sim -f $(ECO1_COPY_FILES) -v $(SIM_CELL_MODELS) --top ina_eco1_copy_tb \
+	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
