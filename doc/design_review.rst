@@ -7,8 +7,9 @@ the plan or the interface specification, and the testbench run or flow run
 that covers it. Runs of the testbench are named by their ``+test`` argument.
 Rows R1 to R13 come from the first review of the plan, rows S1 to S5 from a
 second one, rows V1 to V6 from a review of the reshaped outline and the
-rebuilt supply grid, and rows G1 to G7 from a review of the 1.75 GHz speed
-grade.
+rebuilt supply grid, rows G1 to G7 from a review of the 1.75 GHz speed
+grade, and rows E1 to E5 from a review of ECO 1, the counter clear of release
+1.2.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +282,61 @@ grade.
      - minor
      - The Verification section's argument is made again at 571.4 ps
      - The plan, section Speed grade 1.75 GHz; the grade's mutants check
+   * - E1
+     - ``CNT_PASS`` is 1000 and operation 3 is written. A fabric reset right
+       after the clear drops the register side's wait while a copy of 1000
+       is still held in the pipe domain's request, so CMD_BUSY is low and a
+       read returns 1000. With a toggle that a pipe reset clears, a pipe
+       reset between the completion and the copy leaves CMD_BUSY set for
+       ever
+     - serious
+     - After a fabric reset CMD_BUSY holds until the second counter copy
+       after the reset; a copy from a reset pipe domain counts as following
+       the clear. The command returns the toggle's new value, so no copy
+       from before the clear matches after a pipe reset either
+     - Patched testbench ``clear_reset_fabric`` (fabric reset 0 to 3 cycles
+       after the write, inside the runs of ``reset_fabric``) and
+       ``clear_reset_pipe`` (pipe reset between the completion and the copy,
+       inside ``reset_pipe``), each with an access in the first cycle after
+       the reset
+   * - E2
+     - ``ahb_hresp`` is decoded without a register. Replacing only register
+       cones leaves it one cycle short for a write during the copy wait,
+       which AHB-Lite forbids, and equivalence fails on the port
+     - serious
+     - The ECO replaces the cones of every register and output port whose
+       function changed; ``ahb_hresp`` and ``ahb_hreadyout`` are among the
+       changed points that ``scripts/eco_cones.py`` finds
+     - ``make eco1-equiv`` and the sign-off equiv and rtl checks of
+       ``ina_engine_eco1``; patched testbench ``clear_busy`` (a two-cycle
+       ERROR, also between the completion and the copy, inside ``regs``)
+   * - E3
+     - Replacing the counters' whole cones moves about 500 cells each way,
+       and counting filler and taps doubles it, against a cap of 616
+     - serious
+     - The cap counts logic cells without filler and taps, 800 each way.
+       Each counter keeps its routed cone behind one gate
+     - Goals of ``ina_engine_eco1`` on the frozen check's figures: 322 cells
+       added, 59 removed, 0 moved (``runs/eco1-route-1.rst``)
+   * - E4
+     - Synthesis gives plain flops, so the new registers would have no scan
+       and break the clock-tree comparison
+     - minor
+     - The ECO stage adds new registers as scan flops, stitched into the
+       shortest spine chain of their clock, never ahead of a
+       synchronizer's stage, and lists them as clock-tree exceptions
+     - ``make check-scan ECO=1`` (21 of 21 chains shift),
+       ``make check-floorplan ECO=1`` (scan swap and chains on the ECO's
+       layout), the frozen check
+   * - E5
+     - With only "about seven cycles" for the copy period, a testbench cannot
+       aim a copy from before the clear at the completion, and a design that
+       takes the first copy after the completion survives
+     - minor
+     - The specification gives the longest CMD_BUSY of the operation, 11
+       ``fabric_clk`` cycles, and the test sweeps the write across the copy
+       period and ``pipe_clk`` phases
+     - Patched testbench ``clear_sweep`` (inside the runs of ``model``) and
+       its mutants; ``make eco1-copy-coverage`` counts the copies in flight
+       at the completion (50 of 96 swept clears), which the testbench cannot
+       see from the ports

@@ -363,7 +363,7 @@ has been loaded (section `Counter clear (release 1.2)`_).
      - A slot command is in progress
 
 RUNNING and STOPPED are copies that the pipe domain refreshes about every
-seven ``fabric_clk`` cycles. Both are low while the engine opens its gates or
+six ``fabric_clk`` cycles at the nominal clocks. Both are low while the engine opens its gates or
 drains.
 
 Slot commands
@@ -404,7 +404,7 @@ Counters
 
 The four counters count the passes given each disposition, modulo 2^32. They
 count in the pipe domain, which sends a copy to the registers about every
-seven ``fabric_clk`` cycles. A pipe reset clears them.
+six ``fabric_clk`` cycles. A pipe reset clears them.
 
 Counter clear (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,7 +419,8 @@ cycles while CMD_BUSY is set. Releases 1.0 and 1.1 answer operation 3 with
 ERROR and start nothing.
 
 The counters are cleared at one ``pipe_clk`` edge, the clear edge, which lies
-after the data phase of the write and before CMD_BUSY falls. A pass is counted
+after the write has completed and before CMD_BUSY falls. The clear edge is not
+seen at the ports. A pass is counted
 at edge ``n+3``, where ``n`` is the edge that takes it, two edges before its
 disposition is launched. Which passes are counted after the clear is bounded
 as follows.
@@ -452,7 +453,7 @@ since the previous copy counts as following the clear, because its counts
 start from zero.
 
 At the nominal clocks (``fabric_clk`` 2 ns, ``pipe_clk`` 640 ps) a copy is
-taken every seven to eight ``fabric_clk`` cycles, and CMD_BUSY stays set for at
+taken about every six ``fabric_clk`` cycles, and CMD_BUSY stays set for at
 most 11 ``fabric_clk`` cycles after the edge that completes a CLEAR_COUNTERS
 write, counting the edges at which it is sampled high. The other operations
 take at most 7 by the same count.
@@ -482,8 +483,10 @@ The resets act on the operation as follows.
      - As for ``pipe_rst_n`` and ``fabric_rst_n`` together. CMD_BUSY falls with
        the second copy after both have ended
 
-The first transfer after a reset ends is served as in section `Resets`_, and a
-counter read then returns zero or a copy loaded after the reset.
+The first transfer after a reset ends is served as in section `Resets`_. After
+a fabric reset a counter read returns zero or a copy loaded after the reset.
+After a pipe reset alone the registers keep the last copy until the first
+copy after the reset arrives.
 
 Enabling and disabling
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -224,3 +224,29 @@ $(ECO1)/6_final.png: $(ECO1)/6_final.odb flow/common/draw.tcl
 
 .PHONY: eco1-picture
 eco1-picture: $(ECO1)/6_final.png
+
+# The clear swept across the copy period, with its coverage point on a copy in flight at the
+# completion, which the testbench cannot see from the ports
+ECO1_COPY_FILES = $(ECO1)/copy_sweep.f
+
+$(ECO1_COPY_FILES): $(ECO1_SOURCES) tests/eco1_copy_tb.sv
+	@{ echo '+incdir+$(ECO1)/rtl'; printf '%s\n' $(filter-out %.vh,$(ECO1_RTL)); echo model/fakeregfile_128x64.v; \
+		echo tests/eco1_copy_tb.sv; } > $@
+
+.PHONY: eco1-copy-coverage eco1-copy-coverage-selftest
+eco1-copy-coverage: $(ECO1_COPY_FILES)
+	@mkdir -p $(ECO1)/copy_sweep
+	@$(ECO1_COPY_SIM) > $(ECO1)/copy_sweep/sim.log 2>&1 \
+		|| { grep 'eco1 copy' $(ECO1)/copy_sweep/sim.log; echo "eco1-copy-coverage: FAIL"; exit 1; }
+	@grep 'eco1 copy' $(ECO1)/copy_sweep/sim.log
+	@grep -q 'clears met a copy' $(ECO1)/copy_sweep/sim.log || { echo "eco1-copy-coverage: FAIL, no count"; exit 1; }
+	@echo "eco1-copy-coverage: PASS"
+
+# A CMD_BUSY limit under what the design takes must fail the sweep
+eco1-copy-coverage-selftest: $(ECO1_COPY_FILES)
+	@mkdir -p $(ECO1)/copy_sweep
+	@if $(ECO1_COPY_SIM) +busy_limit=5 > $(ECO1)/copy_sweep/selftest.log 2>&1; then \
+		echo "eco1-copy-coverage-selftest: FAIL, a limit of 5 edges passed"; exit 1; fi
+	@grep -q 'over the limit of 5' $(ECO1)/copy_sweep/selftest.log \
+		|| { echo "eco1-copy-coverage-selftest: FAIL, the limit is not named"; exit 1; }
+	@echo "eco1-copy-coverage-selftest: PASS, a CMD_BUSY limit of 5 edges fails the sweep"

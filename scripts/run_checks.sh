@@ -65,6 +65,8 @@ step scan make check-scan
 step eco1-flow make eco1-route THREADS="$THREADS"
 step eco1-routed python3 scripts/check_routed.py ina_engine_eco1 build/eco1/reports
 step eco1-equiv make eco1-equiv THREADS="$THREADS"
+step eco1-copy-coverage make eco1-copy-coverage THREADS="$THREADS"
+step eco1-copy-coverage-selftest make eco1-copy-coverage-selftest THREADS="$THREADS"
 signoff_step ina_engine_eco1-frozen run signoff/ina_engine_eco1.toml --only frozen --out "$out/ina_engine_eco1-frozen"
 
 # The 1.75 GHz grade, built and checked as release 1.0, and compared with it

@@ -67,6 +67,7 @@ fi
 if [ -n "$eco" ]; then
     step eco-flow make eco1-final THREADS="$THREADS"
     step eco-equiv make eco1-equiv THREADS="$THREADS"
+    step eco-copy-coverage make eco1-copy-coverage THREADS="$THREADS"
 fi
 
 # One whole run at a time, the partition first, since the top's levels check reads its result
