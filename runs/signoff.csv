@@ -23,6 +23,18 @@ ina_engine_1750,power_mw,480.106
 ina_engine_1750,setup_slack_ns,0.000514
 ina_engine_1750,synth_cells,30735
 ina_engine_1750,wire_length_um,398271
+ina_engine_eco1,bench_latency_cycles,5
+ina_engine_eco1,bench_throughput_gbps,6400
+ina_engine_eco1,cell_area_um2,7893.28
+ina_engine_eco1,core_area_um2,91212.5
+ina_engine_eco1,die_area_um2,91609.1
+ina_engine_eco1,hold_slack_ns,0.006931
+ina_engine_eco1,outline_aspect,5.88745
+ina_engine_eco1,period_ns,0.64
+ina_engine_eco1,power_mw,430.518
+ina_engine_eco1,setup_slack_ns,0.015711
+ina_engine_eco1,synth_cells,29986
+ina_engine_eco1,wire_length_um,440462
 ina_lane,bench_latency_cycles,5
 ina_lane,bench_throughput_gbps,6400
 ina_lane,cell_area_um2,3066.29
