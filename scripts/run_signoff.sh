@@ -48,9 +48,10 @@ whole_run() {
     python3 scripts/judge_verdict.py "build/signoff/$level/report.json" "$expected" signoff/pending
 }
 
-# Run a make target of release 1.0's build, which a grade is compared with, one at a time
+# Run a make target of release 1.0's build, which a grade is compared with and ECO 1 starts
+# from, one at a time
 reference() {
-    flock build/.reference.lock make "$@" GRADE=
+    flock build/.reference.lock make "$@" GRADE= ECO=
 }
 
 # Layouts of both levels, the partition first, and the views that sign-off reads
