@@ -40,3 +40,4 @@ grade-clock-1,2026-12-22,ina_lane,GDS,18.0,0.0,10.1,,0,,"drop-in clock rule, thr
 release-1.1,2026-12-22,ina_engine,sign-off,0.5,,5.0,,0,7255.6,"make signoff GRADE=1750 SIGNOFF_ARGS=--release from a clean clone of 6ff5b4f: layouts byte-identical, ina_lane_1750 SIGNOFF PASS, ina_engine_1750 FAIL on the four audit checks alone (time-out after 2,282 func and 2,458 shift ports), 16 of 16 steps; make signoff of 1.0 from c7ae37f: 11 of 11 steps, top OPEN on the audit alone"
 eco1-route-1,2026-12-23,ina_engine,GDS,9.6,0.0,6.8,,0,7894.0,"ECO 1 on release 1.0's routed top: 322 cells added, 59 removed, 0 moved; 128 counter bits keep their cones behind one AND gate each; changed logic setup +16.6 ps (1.0 +40.0), hold +10.1 ps at FF; routed netlist equivalent to the patched RTL; frozen check passes with 16 changed nets routed again below M6 listed"
 eco1-signoff-1,2026-12-23,ina_engine,sign-off,15.7,,6.9,,0,7893.3,"ina_engine_eco1 whole run with --record on eco1-route-1: 25 passed, design failed on the bench's first form (probes bound inside the design, since moved to make eco1-copy-coverage), the four audit checks open at their time-out; the bench of 5153da2 passes design, bench, coverage and mutants (29 of 30, 19 of 20); project checks with ECO=1 all pass"
+release-1.2,2026-12-23,ina_engine,sign-off,15.7,,6.9,,0,7893.3,"make signoff ECO=1 SIGNOFF_ARGS=--release from a clean clone of 3498b3e: 19 of 19 steps; 1.0 and the ECO byte for byte; ina_lane SIGNOFF PASS; ina_engine_eco1 FAIL on the four audit checks alone (27 passed, frozen and goals included); handoff ECO=1 18 files"
