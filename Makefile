@@ -4,6 +4,31 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# Release 1.3: SPARE=1 builds both levels again from synthesis in build/spare, with release 1.2's
+# function, release 1.0's outline and clusters of spare cells at both levels (the plan, section
+# Spare cells). The top's RTL is the copy that ECO 1's patches make.
+SPARE ?=
+ifeq ($(SPARE),1)
+ifneq ($(GRADE)$(ECO),)
+$(error SPARE=1 builds release 1.3 on release 1.0's constraints, so it takes neither GRADE nor ECO)
+endif
+BUILD ?= build/spare
+CONFIG_SUFFIX := _spare
+LANE_CORE_ROWS ?= 380
+ENGINE_SPINE_WIDTH ?= 61.344
+SPARE_CELLS := 1
+# Leaves of at most 25 registers give the partition's tree the seven levels of 1.0's, whose
+# insertion the arrival match then trims to 1.0's.
+LANE_CTS_CLUSTER ?= 25
+ENGINE_SYNTH_RTL := $(addprefix $(BUILD)/eco1/rtl/,$(notdir $(sort $(wildcard rtl/*.v))))
+ENGINE_SYNTH_INCLUDES := $(addprefix $(BUILD)/eco1/rtl/,$(notdir $(sort $(wildcard rtl/*.vh))))
+ENGINE_SYNTH_SOURCES := $(BUILD)/eco1/sources.done
+XCHECK_FILES := $(BUILD)/eco1/xcheck.f
+XCHECK_DESIGN := designs/ina_engine_spare.json
+else ifneq ($(SPARE),)
+$(error SPARE is empty for the releases as released or 1 for release 1.3, not '$(SPARE)')
+endif
+
 # Speed grade: without GRADE every target builds release 1.0 at 1.5625 GHz;
 # GRADE=1750 builds the 1.75 GHz grade in build/1750 with its own constraints
 # (the plan, section Speed grade 1.75 GHz)
@@ -13,6 +38,7 @@ GRADE_SUFFIX :=
 BUILD ?= build
 else ifeq ($(GRADE),1750)
 GRADE_SUFFIX := _1750
+CONFIG_SUFFIX := _1750
 BUILD ?= build/1750
 # Synthesis maps to RVT and LVT as in 1.0; from placement on, timing repair may also swap
 # SLVT in by slack, which keeps each cell's footprint and pins.
@@ -79,6 +105,7 @@ include flow/handoff.mk
 include flow/grade.mk
 include flow/dropin.mk
 include flow/eco1.mk
+include flow/spares.mk
 include model/model.mk
 
 .PHONY: all place test signoff clean
@@ -96,10 +123,11 @@ test:
 
 # Every level rebuilt to GDS, the sign-off command on each, whole, and the
 # project's own checks, for release 1.0, with GRADE=1750 for the grade, which
-# is also compared with 1.0, or with ECO=1 for ECO 1 on release 1.0's routed
-# top. SIGNOFF_ARGS passes options such as --record.
+# is also compared with 1.0, with ECO=1 for ECO 1 on release 1.0's routed
+# top, or with SPARE=1 for release 1.3, also compared with 1.0. SIGNOFF_ARGS
+# passes options such as --record.
 signoff:
-	GRADE='$(GRADE)' ECO='$(ECO)' SIGNOFF_ARGS='$(SIGNOFF_ARGS)' THREADS=$(THREADS) bash scripts/run_signoff.sh
+	GRADE='$(GRADE)' ECO='$(ECO)' SPARE='$(SPARE)' SIGNOFF_ARGS='$(SIGNOFF_ARGS)' THREADS=$(THREADS) bash scripts/run_signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*

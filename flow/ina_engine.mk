@@ -6,6 +6,11 @@ ENGINE_INCLUDES := $(sort $(wildcard rtl/*.vh))
 ENGINE_SDC := constraints/ina_engine$(GRADE_SUFFIX).func.sdc
 ENGINE_FLOW_TCL := flow/common/read_design.tcl
 
+# Synthesis reads the RTL as released, or a patched copy of it that make writes first
+ENGINE_SYNTH_RTL ?= $(ENGINE_RTL)
+ENGINE_SYNTH_INCLUDES ?= $(ENGINE_INCLUDES)
+ENGINE_SYNTH_SOURCES ?=
+
 # The partition comes in as its abstract and its timing views
 LANE_VIEWS ?= $(LANE)/views
 ENGINE_LANE_LEF := $(LANE_VIEWS)/ina_lane.lef
@@ -16,7 +21,7 @@ ENGINE_LANE_LIB_FF := $(LANE_VIEWS)/ina_lane_ff.lib
 # Synthesis works harder for speed here, since the table read and its bypasses in the spine
 # come out of a default build some 30 ps short of the cycle.
 ENGINE_SYNTH_ENV = \
-	SYNTH_SOURCES='$(ENGINE_RTL)' \
+	SYNTH_SOURCES='$(ENGINE_SYNTH_RTL)' \
 	SYNTH_PARAMETERS='FOLD_LANES=$(FOLD_LANES)' \
 	SYNTH_BLACKBOXES=ina_lane \
 	SYNTH_EFFORT=high \
@@ -55,7 +60,16 @@ ENGINE_PNR_ENV = \
 	DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*' \
 	PLACE_DENSITY=0.60 \
 	MAX_WIRE_LENGTH=80 \
-	$(GRID_ENV)$(if $(ENGINE_SPINE_WIDTH), SPINE_FIXED_WIDTH=$(ENGINE_SPINE_WIDTH))
+	$(GRID_ENV)$(if $(ENGINE_SPINE_WIDTH), SPINE_FIXED_WIDTH=$(ENGINE_SPINE_WIDTH))$(if $(SPARE_CELLS), $(ENGINE_SPARE_ENV))
+
+# Spare clusters of release 1.3, two flops each, in the spine and by the channels' registers
+# Clusters move further when the crowded spine is legalized than in the partition, so a register
+# left within 0.25 um of the reach gets a cluster of its own.
+ENGINE_SPARE_ENV = $(SPARE_CLUSTER_ENV) \
+	SPARE_TABLE=$(ENGINE)/reports/spares.txt \
+	SPARE_FLOPS=2 \
+	SPARE_MULTIPLE=1 \
+	SPARE_KEEP=0.25
 
 # The stages from the clock tree on time both corners in each session
 # HOLD_CELLS are the delay cells that hold repair may use despite DONT_USE.
@@ -118,7 +132,20 @@ ENGINE_ROUTE_ENV = \
 # when timed flat (the plan, section Clock tree).
 ENGINE_ECO_ENV = \
 	PORT_HOLD_OFFSET=30 \
-	$(if $(ENGINE_PORT_SETUP_OFFSET),PORT_SETUP_OFFSET=$(ENGINE_PORT_SETUP_OFFSET) ECO_SETUP_MARGIN=5 ECO_MORE_ROUNDS=1)
+	$(if $(ENGINE_PORT_SETUP_OFFSET),PORT_SETUP_OFFSET=$(ENGINE_PORT_SETUP_OFFSET) ECO_SETUP_MARGIN=5 ECO_MORE_ROUNDS=1)$(if $(SPARE_CELLS), $(ENGINE_MATCH_ENV))
+
+# Release 1.3's top matches the arrivals of both clocks to release 1.0's after routing, at the
+# root of the H-tree and of the fabric clock's tree, as its partition does (the plan, section
+# Spare cells). 1.0's arrivals are measured with 1.0's partition views.
+ENGINE_CLOCK_REFERENCE := $(BUILD)/clock_reference/ina_engine.txt
+ENGINE_MATCH_ENV = \
+	MATCH_REFERENCE=$(ENGINE_CLOCK_REFERENCE) \
+	MATCH_CLOCKS='pipe_clk fabric_clk' \
+	MATCH_BRANCH_LIMIT=8 \
+	MATCH_ROUNDS=3 \
+	MATCH_TOLERANCE=2 \
+	MATCH_SIZES='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
+	MATCH_DELAY_CELLS='$(foreach vt,L R,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(vt) BUFx4_ASAP7_75t_$(vt) BUFx4f_ASAP7_75t_$(vt))'
 
 # Clock tree report, with the specification's targets as its limits
 ENGINE_CLOCK_ENV = \
@@ -131,16 +158,17 @@ ENGINE_CLOCK_ENV = \
 ENGINE_BACKEND_TCL := flow/common/read_design.tcl flow/common/read_corners.tcl flow/common/repair.tcl
 
 # Stamps, which move only when the content of a stage's inputs moves
-$(eval $(call content_stamp,ina_engine_synth,$(ENGINE_RTL) $(ENGINE_INCLUDES) $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LEF) tools/synth.tcl,FOLD_LANES=$(FOLD_LANES) VT=$(VT_TAGS)))
+$(eval $(call content_stamp,ina_engine_synth,$(ENGINE_SYNTH_RTL) $(ENGINE_SYNTH_INCLUDES) $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LEF) tools/synth.tcl,FOLD_LANES=$(FOLD_LANES) VT=$(VT_TAGS)))
 $(eval $(call content_stamp,ina_engine_scan,$(ENGINE)/1_synth.v flow/common/scan.tcl $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 $(eval $(call content_stamp,ina_engine_floorplan,$(ENGINE)/2_scan.odb flow/ina_engine/floorplan.tcl $(ENGINE_LANE_LEF) $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 $(eval $(call content_stamp,ina_engine_pdn,$(ENGINE)/3_floorplan.odb flow/ina_engine/pdn.tcl $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
-$(eval $(call content_stamp,ina_engine_place,$(ENGINE)/4_pdn.odb flow/ina_engine/place.tcl flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
+$(eval $(call content_stamp,ina_engine_place,$(ENGINE)/4_pdn.odb flow/ina_engine/place.tcl $(if $(SPARE_CELLS),flow/common/spares.tcl scripts/spare_grid.py) flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 $(eval $(call content_stamp,ina_engine_stitch,$(ENGINE)/5_place.odb flow/common/stitch.tcl $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV)))
 $(eval $(call content_stamp,ina_engine_cts,$(ENGINE)/5_1_stitch.odb flow/ina_engine/cts.tcl flow/ina_engine/clock_nodes.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_CTS_ENV))))
 $(eval $(call content_stamp,ina_engine_grt,$(ENGINE)/5_cts.odb flow/ina_engine/grt.tcl flow/ina_engine/clock_nodes.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))))
 $(eval $(call content_stamp,ina_engine_route,$(ENGINE)/6_1_grt.odb flow/ina_engine/route.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV))))
-$(eval $(call content_stamp,ina_engine_eco,$(ENGINE)/6_2_route.odb flow/ina_engine/eco.tcl flow/ina_engine/clock_nodes.tcl flow/ina_engine/report.tcl flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV) $(ENGINE_ECO_ENV))))
+$(eval $(call content_stamp,ina_engine_eco,$(ENGINE)/6_2_route.odb flow/ina_engine/eco.tcl flow/ina_engine/clock_nodes.tcl flow/ina_engine/report.tcl flow/common/draw.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_BACKEND_TCL) $(if $(SPARE_CELLS),flow/common/figures.tcl flow/common/match_arrivals.tcl $(ENGINE_CLOCK_REFERENCE)),$(subst ',,$(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) $(ENGINE_ROUTE_ENV) $(ENGINE_ECO_ENV))))
+$(eval $(call content_stamp,ina_engine_clock_reference,$(SPARE_REFERENCE)/ina_engine/6_final.odb $(SPARE_REFERENCE)/ina_lane/views/ina_lane.lef $(SPARE_REFERENCE)/ina_lane/views/ina_lane_ss.lib $(SPARE_REFERENCE)/ina_lane/views/ina_lane_ff.lib flow/common/clock_reference.tcl flow/common/figures.tcl $(ENGINE_SDC) $(ENGINE_FLOW_TCL),$(subst ',,$(ENGINE_PNR_ENV))))
 
 $(eval $(call content_stamp,ina_engine_gds,$(ENGINE)/6_final.def $(LANE)/6_final.gds $(ENGINE_LANE_LEF) flow/common/gds.py,$(CELL_GDS) $(CELL_LEFS) $(SRAM_LEF)))
 
@@ -149,7 +177,7 @@ ENGINE_VIEWS_ENV = VIEWS_CHECKPOINT=$(ENGINE)/6_final.odb RCX_RULES=$(PLATFORM_D
 $(eval $(call content_stamp,ina_engine_views,$(ENGINE)/6_final.odb flow/common/views.tcl $(ENGINE_SDC) $(ENGINE_LANE_LIB) $(ENGINE_LANE_LIB_FF) $(ENGINE_FLOW_TCL),$(ENGINE_PNR_ENV) $(ENGINE_VIEWS_ENV)))
 
 # Each stamp reads the checkpoint before it, so that checkpoint is made first
-$(BUILD)/stamps/ina_engine_synth.sha: $(ENGINE_LANE_LEF)
+$(BUILD)/stamps/ina_engine_synth.sha: $(ENGINE_LANE_LEF) $(ENGINE_SYNTH_SOURCES)
 $(BUILD)/stamps/ina_engine_scan.sha: $(ENGINE)/1_synth.v
 $(BUILD)/stamps/ina_engine_floorplan.sha: $(ENGINE)/2_scan.odb
 $(BUILD)/stamps/ina_engine_pdn.sha: $(ENGINE)/3_floorplan.odb
@@ -158,7 +186,7 @@ $(BUILD)/stamps/ina_engine_stitch.sha: $(ENGINE)/5_place.odb
 $(BUILD)/stamps/ina_engine_cts.sha: $(ENGINE)/5_1_stitch.odb
 $(BUILD)/stamps/ina_engine_grt.sha: $(ENGINE)/5_cts.odb
 $(BUILD)/stamps/ina_engine_route.sha: $(ENGINE)/6_1_grt.odb
-$(BUILD)/stamps/ina_engine_eco.sha: $(ENGINE)/6_2_route.odb
+$(BUILD)/stamps/ina_engine_eco.sha: $(ENGINE)/6_2_route.odb $(if $(SPARE_CELLS),$(ENGINE_CLOCK_REFERENCE))
 $(BUILD)/stamps/ina_engine_gds.sha: $(ENGINE)/6_final.def $(LANE)/6_final.gds
 $(BUILD)/stamps/ina_engine_views.sha: $(ENGINE)/6_final.odb
 
@@ -252,6 +280,17 @@ $(ENGINE)/6_final.odb: $(BUILD)/stamps/ina_engine_eco.sha
 		$(DRAW) flow/common/draw.tcl > $(ENGINE)/logs/6_final_draw.log 2>&1 \
 		|| { tail -20 $(ENGINE)/logs/6_final_draw.log; exit 1; }
 	@echo "ina_engine: picture in $(ENGINE)/6_final.png"
+
+# Clock arrivals of the reference's routed top with the reference's partition views, read as they stand
+$(ENGINE_CLOCK_REFERENCE): $(BUILD)/stamps/ina_engine_clock_reference.sha
+	@mkdir -p $(@D) $(ENGINE)/logs
+	@env $(ENGINE_PNR_ENV) $(ENGINE_BACKEND_ENV) MACRO_LEFS=$(SPARE_REFERENCE)/ina_lane/views/ina_lane.lef \
+		LIB_FILES_SS='$(SS_LIB_FILES) $(SPARE_REFERENCE)/ina_lane/views/ina_lane_ss.lib' \
+		LIB_FILES_FF='$(FF_LIB_FILES) $(SPARE_REFERENCE)/ina_lane/views/ina_lane_ff.lib' \
+		REFERENCE_DB=$(SPARE_REFERENCE)/ina_engine/6_final.odb REFERENCE_FILE=$@ RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		$(PNR) -log $(ENGINE)/logs/clock_reference.log flow/common/clock_reference.tcl > /dev/null 2>&1 \
+		|| { tail -20 $(ENGINE)/logs/clock_reference.log; exit 1; }
+	@grep '^reference: ' $(ENGINE)/logs/clock_reference.log | sed 's/^/ina_engine: /'
 
 # GDS, merged from the routed DEF, the partition's GDS and the cells' drawings
 $(ENGINE)/6_final.gds: $(BUILD)/stamps/ina_engine_gds.sha

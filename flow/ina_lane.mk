@@ -71,7 +71,24 @@ LANE_PNR_ENV = \
 	DONT_USE='*x1p*_ASAP7* *xp*_ASAP7*' \
 	$(if $(LANE_CORE_ROWS),CORE_ROWS=$(LANE_CORE_ROWS)) \
 	$(if $(LANE_BUFFERED_INPUTS),BUFFERED_INPUTS='$(LANE_BUFFERED_INPUTS)' INPUT_BUFFER=BUFx2_ASAP7_75t_R) \
-	$(if $(LANE_FIXED_CLOCK),FIXED_CLOCK=1)
+	$(if $(LANE_FIXED_CLOCK),FIXED_CLOCK=1)$(if $(SPARE_CELLS), $(LANE_SPARE_ENV))
+
+# Spare clusters of release 1.3 on a staggered grid, rows 15 um apart and clusters 30 um apart
+# along a row (the plan, section Spare cells). The partition's count is a multiple of its eight
+# chains, so that they stay equal.
+SPARE_CLUSTER_ENV = \
+	SPARE_TIE=TIELOx1_ASAP7_75t_R \
+	SPARE_FLOP=SDFHx1_ASAP7_75t_R \
+	SPARE_GATES='inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R aoi AOI22x1_ASAP7_75t_R oai OAI22x1_ASAP7_75t_R xor XOR2x1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R' \
+	SPARE_ROW_PITCH=15 \
+	SPARE_ROW_STEP=30 \
+	SPARE_REACH=15 \
+	SPARE_MARGIN=0
+LANE_SPARE_ENV = $(SPARE_CLUSTER_ENV) \
+	SPARE_TABLE=$(LANE)/reports/spares.txt \
+	SPARE_FLOPS=1 \
+	SPARE_MULTIPLE=8 \
+	SPARE_KEEP=0
 
 # Settings of the stages after placement, which time two corners in each session
 # HOLD_CELLS are the delay cells that hold repair may use despite DONT_USE.
@@ -105,7 +122,22 @@ LANE_ROUTE_ENV = \
 	PORT_OFFSET_SHARE=0.05 \
 	PORT_OFFSET_LEAST=30 \
 	FILL_CELLS='$(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt:VT=) FILLER_ASAP7_75t_$(vt:VT=))' \
-	RCX_RULES='$(PLATFORM_DIR)/rcx_patterns.rules'
+	RCX_RULES='$(PLATFORM_DIR)/rcx_patterns.rules'$(if $(SPARE_CELLS), $(LANE_MATCH_ENV))
+
+# Release 1.3's partition matches its clock arrivals to release 1.0's after routing, so that the
+# chip's tree built for 1.0 still balances it (the plan, section Spare cells). The buffers from
+# the clock pin to the tree's first branch and the buffers of that branch are sized, and a
+# delay cell may go in front of them.
+SPARE_REFERENCE ?= build
+LANE_CLOCK_REFERENCE := $(BUILD)/clock_reference/ina_lane.txt
+LANE_MATCH_ENV = \
+	MATCH_REFERENCE=$(LANE_CLOCK_REFERENCE) \
+	MATCH_CLOCKS=pipe_clk \
+	MATCH_BRANCH_LIMIT=8 \
+	MATCH_ROUNDS=3 \
+	MATCH_TOLERANCE=2 \
+	MATCH_SIZES='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
+	MATCH_DELAY_CELLS='$(foreach vt,L R,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(vt) BUFx4_ASAP7_75t_$(vt) BUFx4f_ASAP7_75t_$(vt))'
 
 # The views come from the routed layout once it exists, and until then from
 # the placed one, which lets the top level start early.
@@ -135,10 +167,11 @@ $(eval $(call content_stamp,ina_lane_synth,$(LANE_RTL) $(LANE_SDC) tools/synth.t
 $(eval $(call content_stamp,ina_lane_scan,$(LANE)/1_synth.v flow/common/scan.tcl $(LANE_FLOW_TCL),))
 $(eval $(call content_stamp,ina_lane_floorplan,$(LANE)/2_scan.odb flow/ina_lane/floorplan.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
 $(eval $(call content_stamp,ina_lane_pdn,$(LANE)/3_floorplan.odb flow/ina_lane/pdn.tcl $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
-$(eval $(call content_stamp,ina_lane_place,$(LANE)/4_pdn.odb flow/common/place.tcl flow/common/draw.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
+$(eval $(call content_stamp,ina_lane_place,$(LANE)/4_pdn.odb flow/common/place.tcl $(if $(SPARE_CELLS),flow/common/spares.tcl scripts/spare_grid.py) flow/common/draw.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
 $(eval $(call content_stamp,ina_lane_stitch,$(LANE)/5_place.odb flow/common/stitch.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
 $(eval $(call content_stamp,ina_lane_cts,$(LANE)/5_1_stitch.odb flow/common/cts.tcl $(LANE_SDC) $(LANE_BACKEND_TCL),$(LANE_CTS_STAMP_SETTINGS)))
-$(eval $(call content_stamp,ina_lane_route,$(LANE)/5_2_cts.odb flow/common/route.tcl flow/common/report.tcl flow/common/draw.tcl $(LANE_SDC) $(LANE_BACKEND_TCL),$(LANE_ROUTE_STAMP_SETTINGS)))
+$(eval $(call content_stamp,ina_lane_route,$(LANE)/5_2_cts.odb flow/common/route.tcl flow/common/report.tcl flow/common/draw.tcl $(LANE_SDC) $(LANE_BACKEND_TCL) $(if $(SPARE_CELLS),flow/common/match_arrivals.tcl $(LANE_CLOCK_REFERENCE)),$(LANE_ROUTE_STAMP_SETTINGS)))
+$(eval $(call content_stamp,ina_lane_clock_reference,$(SPARE_REFERENCE)/ina_lane/6_final.odb flow/common/clock_reference.tcl flow/common/figures.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS)))
 $(eval $(call content_stamp,ina_lane_gds,$(LANE)/6_final.def flow/common/gds.py,$(CELL_GDS) $(CELL_LEFS) $(SRAM_LEF)))
 $(eval $(call content_stamp,ina_lane_views,$(LANE_VIEWS_CHECKPOINT) flow/common/views.tcl $(LANE_SDC) $(LANE_FLOW_TCL),$(LANE_STAMP_SETTINGS) $(LANE_VIEWS_ENV)))
 
@@ -149,7 +182,7 @@ $(BUILD)/stamps/ina_lane_pdn.sha: $(LANE)/3_floorplan.odb
 $(BUILD)/stamps/ina_lane_place.sha: $(LANE)/4_pdn.odb
 $(BUILD)/stamps/ina_lane_stitch.sha: $(LANE)/5_place.odb
 $(BUILD)/stamps/ina_lane_cts.sha: $(LANE)/5_1_stitch.odb
-$(BUILD)/stamps/ina_lane_route.sha: $(LANE)/5_2_cts.odb
+$(BUILD)/stamps/ina_lane_route.sha: $(LANE)/5_2_cts.odb $(if $(SPARE_CELLS),$(LANE_CLOCK_REFERENCE))
 $(BUILD)/stamps/ina_lane_gds.sha: $(LANE)/6_final.def
 $(BUILD)/stamps/ina_lane_views.sha: $(LANE_VIEWS_CHECKPOINT)
 
@@ -219,6 +252,14 @@ $(LANE)/6_final.odb: $(BUILD)/stamps/ina_lane_route.sha
 		$(DRAW) flow/common/draw.tcl > $(LANE)/logs/6_final_draw.log 2>&1 \
 		|| { tail -20 $(LANE)/logs/6_final_draw.log; exit 1; }
 	@echo "ina_lane: picture in $(LANE)/6_final.png"
+
+# Clock arrivals of the reference's routed partition, read as it stands
+$(LANE_CLOCK_REFERENCE): $(BUILD)/stamps/ina_lane_clock_reference.sha
+	@mkdir -p $(@D) $(LANE)/logs
+	@env $(LANE_PNR_ENV) $(LANE_BACKEND_ENV) REFERENCE_DB=$(SPARE_REFERENCE)/ina_lane/6_final.odb REFERENCE_FILE=$@ \
+		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(PNR) -log $(LANE)/logs/clock_reference.log \
+		flow/common/clock_reference.tcl > /dev/null 2>&1 || { tail -20 $(LANE)/logs/clock_reference.log; exit 1; }
+	@grep '^reference: ' $(LANE)/logs/clock_reference.log | sed 's/^/ina_lane: /'
 
 # GDS, merged from the routed DEF and the cells' drawings
 # The SRAM has no drawing, so its cell stays empty.

@@ -60,7 +60,8 @@ proc clock_figures {corner port_pins} {
     }
     set times [dict values $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    set latest [tcl::mathfunc::max {*}$times]
+    set skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
 
     set port_offset 0.0
     set port_worst {}
@@ -86,8 +87,40 @@ proc clock_figures {corner port_pins} {
             }
         }
     }
-    dict create mean $mean skew $skew port_offset $port_offset port_worst $port_worst \
+    dict create mean $mean latest $latest skew $skew port_offset $port_offset port_worst $port_worst \
         macro_offset $macro_offset registers [dict size $arrivals]
+}
+
+# Clock pins of a clock's registers, macros left out
+proc clock_register_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        error "clock figures: $clock clocks no register"
+    }
+    return $pins
+}
+
+# Mean and latest arrival of each clock's registers at one corner
+proc clock_means {corner} {
+    set figures {}
+    foreach clock [all_clocks] {
+        set times {}
+        foreach pin [clock_register_pins [get_name $clock]] {
+            set time [clock_arrival $pin $corner]
+            if {$time eq ""} {
+                error "clock figures: no arrival at [get_full_name $pin] at $corner"
+            }
+            lappend times $time
+        }
+        dict set figures [get_name $clock] [dict create mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            latest [tcl::mathfunc::max {*}$times] registers [llength $times]]
+    }
+    return $figures
 }
 
 # Cells, cell area and utilization, with taps, fill and macros in the area

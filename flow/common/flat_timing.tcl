@@ -32,7 +32,10 @@ foreach name $partition_names {
 # Find driven nets that no parasitics cover
 # Nets with no load are left out, since the router extracts nothing for them.
 proc has_load {pin} {
-    set net [get_nets -of_objects $pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+        return 0
+    }
     if {[llength [get_pins -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]]} {
         return 1
     }

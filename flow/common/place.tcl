@@ -38,6 +38,9 @@ if {[llength $held]} {
 
 # Legalize, repair setup, and legalize the repairs
 detailed_placement
+if {[info exists ::env(SPARE_TABLE)]} {
+    source [file dirname [info script]]/spares.tcl
+}
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

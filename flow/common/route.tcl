@@ -82,6 +82,12 @@ global_route -end_incremental
 set routed_repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -or_seed $::env(ROUTE_SEED) -output_drc $reports/6_route_drc.rpt -verbose 1
+
+# Match the clock arrivals to the reference build's, where one is given
+if {[info exists ::env(MATCH_REFERENCE)]} {
+    write_db $::env(RESULTS_DIR)/6_1_routed.odb
+    source [file dirname [info script]]/match_arrivals.tcl
+}
 set violations 0
 if {[file exists $reports/6_route_drc.rpt]} {
     set drc [open $reports/6_route_drc.rpt]

@@ -180,6 +180,13 @@ if {[llength $resized]} {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $::env(ROUTE_SEED) -verbose 1
 }
 
+# Match the clock arrivals to the reference build's, where one is given
+if {[info exists ::env(MATCH_REFERENCE)]} {
+    write_db $::env(RESULTS_DIR)/6_3_trimmed.odb
+    source [file dirname [info script]]/../common/figures.tcl
+    source [file dirname [info script]]/../common/match_arrivals.tcl
+}
+
 # Count what the router left
 file delete $reports/6_route_drc.rpt
 detailed_route -check_only -output_drc $reports/6_route_drc.rpt

@@ -26,6 +26,12 @@ unset_case_analysis $held
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 $held
 
+# Add the spare clusters on a legal placement
+if {[info exists ::env(SPARE_TABLE)]} {
+    detailed_placement
+    source [file dirname [info script]]/../common/spares.tcl
+}
+
 # Repair setup
 # The long control wires are buffered for slew and length alone so far. Size and buffer them for
 # timing too, so that the placed slack shows what the clock tree stage starts from.
