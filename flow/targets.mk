@@ -6,6 +6,8 @@ XCHECK_DESIGN ?= designs/ina_engine.json
 # Later stages give the routed DEF here
 LANE_TARGETS_DEF ?= $(LANE)/6_final.def
 ENGINE_TARGETS_DEF ?= $(ENGINE)/6_final.def
+LANE_TARGETS_SPARES ?= $(if $(SPARE_CELLS),--spares $(LANE)/reports/spares.txt)
+ENGINE_TARGETS_SPARES ?= $(if $(SPARE_CELLS),--spares $(ENGINE)/reports/spares.txt)
 
 # Check both levels, so that a failure of the first still shows the second.
 # The engine is also counted flat, with every partition expanded.
@@ -13,10 +15,11 @@ ENGINE_TARGETS_DEF ?= $(ENGINE)/6_final.def
 check-targets:
 	@status=0; \
 	echo "ina_lane: cell targets in $(LANE_TARGETS_DEF)"; \
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_targets.py $(LANE_TARGETS_DEF) \
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_targets.py $(LANE_TARGETS_DEF) $(LANE_TARGETS_SPARES) \
 		| sed 's/^/ina_lane: /' || status=1; \
 	echo "ina_engine: cell targets in $(ENGINE_TARGETS_DEF)"; \
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_targets.py $(ENGINE_TARGETS_DEF) --partition ina_lane=$(LANE_TARGETS_DEF) \
+		$(LANE_TARGETS_SPARES) $(ENGINE_TARGETS_SPARES) \
 		| sed 's/^/ina_engine: /' || status=1; \
 	exit $$status
 

@@ -73,6 +73,8 @@ class Tally:
         self.area = 0.0
         self.hold_cells = 0
         self.hold_area = 0.0
+        self.spare_cells = 0
+        self.spare_area = 0.0
         self.unknown = []
 
     def add(self, other, count=1):
@@ -82,10 +84,12 @@ class Tally:
         self.area += count * other.area
         self.hold_cells += count * other.hold_cells
         self.hold_area += count * other.hold_area
+        self.spare_cells += count * other.spare_cells
+        self.spare_area += count * other.spare_area
         self.unknown += other.unknown
 
 
-def tally(components, macros, partitions):
+def tally(components, macros, partitions, spares=frozenset()):
     result = Tally()
     for name, master in components:
         if master in partitions:
@@ -103,7 +107,26 @@ def tally(components, macros, partitions):
         if HOLD_NAME.match(name):
             result.hold_cells += 1
             result.hold_area += macro["area"]
+        if name in spares:
+            result.spare_cells += 1
+            result.spare_area += macro["area"]
     return result
+
+
+def read_spares(path):
+    """Instance names of a spare table: cluster, grid place, then the cluster's cells"""
+    names = set()
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            words = text.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 4:
+                raise ValueError("%s:%d: a cluster line needs a name, a place and cells" % (path, number))
+            names.update(words[3:])
+    if not names:
+        raise ValueError("%s lists no spare cell" % path)
+    return names
 
 
 def read_pending(path):
@@ -155,10 +178,14 @@ def report_level(report, label, level, key):
                         for tag, number in sorted(level.tags.items()))
     report.line("SLVT cells" + label, "%d of %d, %.2f %% (%s)" % (level.tags.get(SLVT_TAG, 0), level.cells, share, flavors),
                 "<= %.0f %% of cells" % SLVT_LIMIT, level.cells > 0 and share <= SLVT_LIMIT, "slvt_share_" + key)
-    share = 100.0 * level.hold_area / level.area if level.area else 0.0
-    report.line("hold buffers" + label, "%d cells, %.1f of %.1f um2, %.2f %%" % (
-        level.hold_cells, level.hold_area, level.area, share),
-        "< %.0f %% of cell area" % HOLD_LIMIT, level.area > 0 and share < HOLD_LIMIT, "hold_buffer_share_" + key)
+    # Spare cells count among the cells for the SLVT share, but not in the area that the hold
+    # buffers are a share of
+    function_area = level.area - level.spare_area
+    share = 100.0 * level.hold_area / function_area if function_area else 0.0
+    spares = ", %d spare cells of %.1f um2 left out" % (level.spare_cells, level.spare_area) if level.spare_cells else ""
+    report.line("hold buffers" + label, "%d cells, %.1f of %.1f um2, %.2f %%%s" % (
+        level.hold_cells, level.hold_area, function_area, share, spares),
+        "< %.0f %% of cell area" % HOLD_LIMIT, function_area > 0 and share < HOLD_LIMIT, "hold_buffer_share_" + key)
 
 
 def main():
@@ -168,15 +195,24 @@ def main():
                         help="hardened partition and its DEF, counted in the flat figures")
     parser.add_argument("--lef", nargs="+", default=None, help="cell and SRAM LEF files, one for each threshold voltage")
     parser.add_argument("--pending", default="signoff/pending", help="pending list whose own keys excuse a miss")
+    parser.add_argument("--spares", action="append", default=[], metavar="TABLE",
+                        help="spare table of a level, whose cells the hold-buffer share leaves out")
     args = parser.parse_args()
     report = Report(read_pending(args.pending))
 
     lefs = args.lef or default_lefs()
-    missing = [path for path in lefs + [args.def_file] + [item.split("=", 1)[-1] for item in args.partition]
+    missing = [path for path in lefs + [args.def_file] + [item.split("=", 1)[-1] for item in args.partition] + args.spares
                if not os.path.exists(path)]
     if missing:
         report.line("inputs", "%s is missing" % missing[0], "present", False)
         return report.finish()
+    spares = set()
+    for path in args.spares:
+        try:
+            spares |= read_spares(path)
+        except ValueError as error:
+            report.line("spare table", str(error), "readable", False)
+            return report.finish()
     macros = read_lef(lefs)
     tags = sorted(set(macro["tag"] for macro in macros.values()) - {"-"})
     report.line("kit views", "%d macros, threshold voltages %s" % (len(macros), " ".join(tags)),
@@ -191,18 +227,18 @@ def main():
         if design != name:
             report.line("partition " + name, "%s holds design %s" % (path, design), name, False)
             continue
-        partitions[name] = tally(components, macros, {})
+        partitions[name] = tally(components, macros, {}, spares)
 
     print("reading %s" % args.def_file, flush=True)
     design, components = read_components(args.def_file)
-    level = tally(components, macros, {name: Tally() for name in partitions})
+    level = tally(components, macros, {name: Tally() for name in partitions}, spares)
     unknown = level.unknown + [entry for partition in partitions.values() for entry in partition.unknown]
     report.line("cell masters", "%d unknown%s" % (len(unknown), (", " + unknown[0]) if unknown else ""),
                 "all in the kit views", not unknown)
 
     report_level(report, "", level, design)
     if partitions:
-        flat = tally(components, macros, partitions)
+        flat = tally(components, macros, partitions, spares)
         instances = {name: sum(1 for _, master in components if master == name) for name in partitions}
         label = ", flat with %s" % ", ".join("%d %s" % (count, name) for name, count in sorted(instances.items()))
         for name, count in sorted(instances.items()):
