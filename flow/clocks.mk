@@ -24,12 +24,15 @@ CLOCK_SLEW_CORNER ?= tt
 PORT_SKEW_PERCENT ?= 5
 PORT_SKEW_FLOOR ?= 30
 
-# A grade must keep release 1.0's clock arrivals at SS and FF, since the chip's clock tree is balanced for 1.0
+# A grade or release 1.3 must keep release 1.0's clock arrivals at SS and FF, since the chip's clock tree is balanced for 1.0
 CLOCKS_REFERENCE ?= build/clocks
 CLOCKS_ARRIVAL_LIMIT ?= 5
 # The scan chains are stitched by location, so their end registers differ from layout to layout,
 # and the scan ports carry no functional timing.
 CLOCKS_ARRIVAL_SKIP ?= scan_in* scan_out*
+# Release 1.3 carries ECO 1's function, which adds and removes port registers; those are judged by
+# 1.0's registers of their port.
+CLOCKS_ARRIVAL_OPTIONS ?= $(if $(SPARE_CELLS),--by-port)
 CLOCKS_SELFTEST ?= $(BUILD)/clocks_selftest
 
 CLOCKS_ENV = \
@@ -92,7 +95,7 @@ check-clocks: $(foreach corner,$(CLOCKS_EXTRACTED),$(CLOCKS)/6_final_$(corner).s
 		| column -t | tee $(CLOCKS)/table.txt; \
 	grep -q ' FAIL$$' $(CLOCKS)/table.txt && status=1; \
 	for corner in $(CLOCKS_CORNERS); do echo "clocks: $$corner took $$(tail -1 $(CLOCKS)/$$corner/time.txt 2>/dev/null)"; done; \
-	$(if $(GRADE),python3 scripts/compare_clock_arrivals.py $(CLOCKS_REFERENCE) $(CLOCKS) --limit $(CLOCKS_ARRIVAL_LIMIT) --skip-ports $(CLOCKS_ARRIVAL_SKIP) --pending signoff/pending --row dropin_clock_arrivals$(GRADE_SUFFIX) || status=1;) \
+	$(if $(CONFIG_SUFFIX),python3 scripts/compare_clock_arrivals.py $(CLOCKS_REFERENCE) $(CLOCKS) --limit $(CLOCKS_ARRIVAL_LIMIT) --skip-ports $(CLOCKS_ARRIVAL_SKIP) $(CLOCKS_ARRIVAL_OPTIONS) --pending signoff/pending --row dropin_clock_arrivals$(CONFIG_SUFFIX) || status=1;) \
 	if [ $$status = 0 ]; then echo "clocks: passed"; else echo "clocks: FAILED"; fi; \
 	exit $$status
 

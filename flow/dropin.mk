@@ -1,12 +1,12 @@
-# Drop-in checks of the speed grade against release 1.0
+# Drop-in checks of the speed grade and of release 1.3 against release 1.0
 
 DROPIN_REFERENCE ?= build
 DROPIN := $(BUILD)/dropin
 LIBERTY_GRADES := $(BUILD)/liberty_grades
 
-# Stop unless a grade is given
+# Stop unless a grade or release 1.3 is given
 define dropin_needs_grade
-@test -n "$(GRADE)" || { echo "$@: give GRADE=1750, release 1.0 in $(DROPIN_REFERENCE) is the reference"; exit 1; }
+@test -n "$(CONFIG_SUFFIX)" || { echo "$@: give GRADE=1750 or SPARE=1, release 1.0 in $(DROPIN_REFERENCE) is the reference"; exit 1; }
 endef
 
 # Compare pins of both levels, the partition first. The abstracts are read as they stand, so

@@ -178,10 +178,12 @@ eco1-liberty-compare: $(ECO1)/views/ina_engine.lef
 	@python3 scripts/compare_liberty_grades.py $(ENGINE)/views $(ECO1)/views \
 		--cell ina_engine --corners ss tt ff --report $(ECO1)/liberty_compare/table.txt
 
-# Releases 1.0 and 1.1 as released: their layouts against the sums of their release notes
+# Releases 1.0, 1.1 and 1.2 as released: their layouts against the sums of their release notes
 .PHONY: check-release-sums check-release-sums-selftest
 check-release-sums:
-ifeq ($(GRADE),)
+ifeq ($(ECO),1)
+	@python3 scripts/check_release_sums.py runs/release-1.2.rst $(BUILD)
+else ifeq ($(GRADE),)
 	@python3 scripts/check_release_sums.py runs/release-1.0.rst $(BUILD)
 else
 	@python3 scripts/check_release_sums.py runs/release-1.1.rst $(BUILD) --after '1.75 GHz grade (build/1750'

@@ -59,7 +59,7 @@ def show(prefix, items, problems):
     problems.extend(items)
 
 
-def compare_corner(corner, reference_dir, checked_dir, limit, skip_ports=()):
+def compare_corner(corner, reference_dir, checked_dir, limit, skip_ports=(), by_port=False):
     """Problems of the comparison itself, which no open item can excuse, and arrivals over the limit."""
     prefix = f"arrivals {corner}"
     problems = []
@@ -80,11 +80,18 @@ def compare_corner(corner, reference_dir, checked_dir, limit, skip_ports=()):
     (reference_header, reference_means, reference_registers), (checked_header, checked_means, checked_registers) = files
 
     # Leave out the registers of the ports named
-    for registers in (reference_registers, checked_registers):
-        skipped = [key for key, (_, port) in registers.items()
-                   if any(fnmatch.fnmatchcase(port, pattern) for pattern in skip_ports)]
-        for key in skipped:
-            del registers[key]
+    # A register that both sides have is left out only where both reach it from such a port, since
+    # the chains, stitched by location, may start at a functional port's register in one layout.
+    def skipped(registers, key):
+        return key in registers and any(fnmatch.fnmatchcase(registers[key][1], pattern) for pattern in skip_ports)
+
+    for key in sorted(reference_registers.keys() | checked_registers.keys()):
+        in_both = key in reference_registers and key in checked_registers
+        if in_both and not (skipped(reference_registers, key) and skipped(checked_registers, key)):
+            continue
+        for registers in (reference_registers, checked_registers):
+            if skipped(registers, key):
+                del registers[key]
     if skip_ports:
         print(f"{prefix}: registers of {' '.join(skip_ports)} left out", flush=True)
     if reference_header != checked_header:
@@ -96,10 +103,36 @@ def compare_corner(corner, reference_dir, checked_dir, limit, skip_ports=()):
                          (checked_means.keys() - reference_means.keys(), "checked only")):
         show(prefix, [f"clock {clock} in the {side}" for clock in sorted(clocks)], problems)
     # A register that is a port register in one layout only is a difference of the designs, as an
-    # arrival over the limit is, and not a fault of the comparison
-    for names, side in ((reference_registers.keys() - checked_registers.keys(), "reference only"),
-                        (checked_registers.keys() - reference_registers.keys(), "checked only")):
-        show(prefix, [f"register {clock} {pin} in the {side}" for clock, pin in sorted(names)], over_limit)
+    # arrival over the limit is, and not a fault of the comparison. Where the designs' function
+    # differs, such a register is judged by its port instead: a new register against the
+    # reference's registers of the same clock and port, and a removed one passes while its port
+    # keeps a register of that clock.
+    def port_arrivals(registers, clock, port):
+        return [arrival for (other_clock, _), (arrival, other_port) in registers.items()
+                if other_clock == clock and other_port == port]
+
+    unmatched = []
+    for (clock, pin) in sorted(reference_registers.keys() - checked_registers.keys()):
+        port = reference_registers[(clock, pin)][1]
+        if by_port and port_arrivals(checked_registers, clock, port):
+            print(f"{prefix}: register {clock} {pin} (port {port}) is in the reference only, and its port keeps "
+                  f"{len(port_arrivals(checked_registers, clock, port))} registers", flush=True)
+        else:
+            unmatched.append(f"register {clock} {pin} (port {port}) in the reference only")
+    for (clock, pin) in sorted(checked_registers.keys() - reference_registers.keys()):
+        arrival, port = checked_registers[(clock, pin)]
+        others = port_arrivals(reference_registers, clock, port)
+        if by_port and others:
+            difference = max(min(others) - arrival, arrival - max(others), 0.0)
+            text = (f"register {clock} {pin} (port {port}) is in the checked only, {difference:.3f} ps outside "
+                    f"the reference's {len(others)} registers of its port ({min(others):.3f} to {max(others):.3f} ps)")
+            if difference > limit:
+                unmatched.append(text)
+            else:
+                print(f"{prefix}: {text}", flush=True)
+        else:
+            unmatched.append(f"register {clock} {pin} (port {port}) in the checked only")
+    show(prefix, unmatched, over_limit)
 
     # Compare the mean of each clock
     mean_differences = []
@@ -144,6 +177,8 @@ def main():
     parser.add_argument("--limit", type=float, default=5.0, help="largest difference allowed, in ps (default 5)")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"], help="corners to compare (default ss ff)")
     parser.add_argument("--skip-ports", nargs="+", default=[], help="port patterns whose registers are left out")
+    parser.add_argument("--by-port", action="store_true",
+                        help="judge a register that only one side has by the other side's registers of its port")
     parser.add_argument("--pending", type=Path, help="list of open items, one key a row")
     parser.add_argument("--row", help="key of this comparison in the list of open items")
     args = parser.parse_args()
@@ -154,7 +189,8 @@ def main():
     failed = []
     broken = []
     for corner in args.corners:
-        problems, over_limit = compare_corner(corner, args.reference, args.checked, args.limit, args.skip_ports)
+        problems, over_limit = compare_corner(corner, args.reference, args.checked, args.limit, args.skip_ports,
+                                              args.by_port)
         if problems:
             broken.append(corner)
         if problems or over_limit:
