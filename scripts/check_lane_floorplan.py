@@ -332,12 +332,40 @@ def check_taps(report, layout, macros):
     report.line("tap distance along the wells", figure, "<= %.0f um" % TAP_LIMIT, bool(cells) and far == 0)
 
 
-def check_scan(report, layout, macros, chains, keep_plain=(), lock_up=False):
-    """Scan flop share and chain stitching."""
+def check_spares(report, layout, path):
+    """Cells of the spare table, which the function's counts leave out."""
+    names = []
+    clusters = 0
+    try:
+        with open(path) as handle:
+            for number, text in enumerate(handle, 1):
+                words = text.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) < 4:
+                    raise ValueError("%s:%d: a cluster line needs a name, a place and cells" % (path, number))
+                clusters += 1
+                names += words[3:]
+    except (OSError, ValueError) as error:
+        report.line("spare table", str(error), "readable", False)
+        return set()
+    missing = [name for name in names if name not in layout.components]
+    report.line("spare cells", "%d cells in %d clusters, %d not in the DEF%s" % (
+        len(names), clusters, len(missing), (", " + missing[0]) if missing else ""),
+        "every table cell placed", bool(names) and not missing)
+    return set(names)
+
+
+def check_scan(report, layout, macros, chains, keep_plain=(), lock_up=False, spares=frozenset()):
+    """Scan flop share and chain stitching, the function's flops apart from the spares."""
     flops = []
     plain = []
+    spare_flops = 0
     for name, (master, status, x, y, orient) in layout.components.items():
         if not FLOP.match(master):
+            continue
+        if name in spares:
+            spare_flops += 1
             continue
         flops.append(name)
         if not SCAN_FLOP.match(master):
@@ -350,6 +378,8 @@ def check_scan(report, layout, macros, chains, keep_plain=(), lock_up=False):
     figure = "%d of %d flops, %.2f %%" % (scan, len(flops), share)
     if exempt:
         figure += ", %d kept plain" % len(exempt)
+    if spare_flops:
+        figure += ", %d spare flops apart" % spare_flops
     limit = "100 %% but %s" % " ".join(keep_plain) if keep_plain else "100 %"
     report.line("scan flops", figure if not unexpected else "%s, %s is a %s" % (
         figure, unexpected[0][0].replace("\\", ""), unexpected[0][1]), limit, bool(flops) and not unexpected)
@@ -430,6 +460,7 @@ def main():
     parser.add_argument("--lef", nargs="+", default=None, help="cell and SRAM LEF files")
     parser.add_argument("--floorplan-log", default=None, help="log of the floorplan stage")
     parser.add_argument("--settings", default=os.path.join(REPOSITORY, "flow", "ina_lane.mk"))
+    parser.add_argument("--spares", default=None, help="spare table of the partition")
     args = parser.parse_args()
 
     print("reading %s" % args.def_file, flush=True)
@@ -604,7 +635,8 @@ def main():
                 bool(layout.supply_layers) and layer_rank(top) <= layer_rank(STRAP_LAYER_LIMIT))
 
     # Scan
-    check_scan(report, layout, macros, LANE_CHAINS, lock_up=True)
+    spares = check_spares(report, layout, args.spares) if args.spares else set()
+    check_scan(report, layout, macros, LANE_CHAINS, lock_up=True, spares=spares)
 
     return report.finish()
 

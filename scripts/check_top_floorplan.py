@@ -9,8 +9,8 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from check_lane_floorplan import (REPOSITORY, ROW, WIDTH_GRID, Layout, Report, check_scan, check_taps,
-                                  check_views, default_lefs, grow, is_standard_cell, layer_rank, overlap, place_box,
+from check_lane_floorplan import (REPOSITORY, ROW, WIDTH_GRID, Layout, Report, check_scan, check_spares, check_taps,
+                                  check_views, default_lefs, grow, is_standard_cell, is_tap, layer_rank, overlap, place_box,
                                   read_lef, read_setting)
 
 PARTITIONS = ["u_lane%d" % index for index in range(8)]
@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--lef", nargs="+", default=None, help="cell LEF files")
     parser.add_argument("--settings", default=os.path.join(REPOSITORY, "flow", "ina_engine.mk"))
     parser.add_argument("--lane-settings", default=os.path.join(REPOSITORY, "flow", "ina_lane.mk"))
+    parser.add_argument("--spares", default=None, help="spare table of the top")
     args = parser.parse_args()
 
     print("reading %s" % args.def_file, flush=True)
@@ -129,6 +130,23 @@ def main():
     spine = (boxes["u_lane3"][2], boxes["u_lane4"][0]) if "u_lane3" in boxes and "u_lane4" in boxes else (0, 0)
     report.line("spine gap", "%.3f um between u_lane3 and u_lane4" % um(spine[1] - spine[0]),
                 ">= %.3f um" % spine_min, um(spine[1] - spine[0]) >= spine_min)
+
+    # Spare cells, and the spine's utilization with them
+    spares = check_spares(report, layout, args.spares) if args.spares else set()
+    spine_area = 0
+    spine_spares = 0
+    core = layout.core()
+    for name, (master, status, x, y, orient) in layout.components.items():
+        macro = macros.get(master)
+        if macro is None or not is_standard_cell(macro) or is_tap(macro) or status == "UNPLACED":
+            continue
+        box = layout.box(name, macros)
+        if spine[0] <= box[0] and box[2] <= spine[1]:
+            spine_area += (box[2] - box[0]) * (box[3] - box[1])
+            spine_spares += name in spares
+    if spine[1] > spine[0]:
+        report.line("spine utilization", "%.1f %% of the gap between the partitions, %d spare cells among them" % (
+            100.0 * spine_area / ((spine[1] - spine[0]) * (core[3] - core[1])), spine_spares), "reported", "INFO")
 
     # Keep-outs around the partitions
     halo = dbu(float(read_setting(args.settings, "MACRO_HALO") or "nan"))
@@ -254,7 +272,7 @@ def main():
 
     # Scan
     keep_plain = (read_setting(args.settings, "SCAN_KEEP_PLAIN") or "").split()
-    check_scan(report, layout, macros, TOP_CHAINS, keep_plain)
+    check_scan(report, layout, macros, TOP_CHAINS, keep_plain, spares=spares)
 
     return report.finish()
 
