@@ -6,10 +6,15 @@ cd "$(dirname "$0")/.."
 
 grade=${GRADE:-}
 eco=${ECO:-}
+spare=${SPARE:-}
 suffix=${grade:+_$grade}
 build=build${grade:+/$grade}
 if [ -n "$eco" ]; then
     build=build/eco1
+fi
+if [ -n "$spare" ]; then
+    suffix=_spare
+    build=build/spare
 fi
 out=$build/signoff_steps
 rm -rf "$out"
@@ -48,15 +53,22 @@ whole_run() {
     python3 scripts/judge_verdict.py "build/signoff/$level/report.json" "$expected" signoff/pending
 }
 
-# Run a make target of release 1.0's build, which a grade is compared with and ECO 1 starts
-# from, one at a time
+# Run a make target of release 1.0's build, which a grade and release 1.3 are compared with and
+# ECO 1 starts from, one at a time
 reference() {
-    flock build/.reference.lock make "$@" GRADE= ECO=
+    flock build/.reference.lock make "$@" GRADE= ECO= SPARE=
 }
 
 # Layouts of both levels, the partition first, and the views that sign-off reads
 mkdir -p build
-if [ -n "$grade" ]; then
+if [ -n "$spare" ]; then
+    # Release 1.0 first, whose layouts the spare levels' clocks are matched to and compared with
+    step reference-lane reference lane-final lane-views sram-power-view THREADS="$THREADS"
+    step reference-top reference top-route top-gds top-views THREADS="$THREADS"
+    step reference-clocks reference check-clocks
+    step lane-flow make lane-final lane-views sram-power-view SPARE=1 THREADS="$THREADS"
+    step top-flow make top-route top-gds top-views SPARE=1 THREADS="$THREADS"
+elif [ -n "$grade" ]; then
     step lane-flow make lane-final lane-views sram-power-view GRADE="$grade" THREADS="$THREADS"
     step top-flow make top-route top-gds top-views GRADE="$grade" THREADS="$THREADS"
 else
@@ -83,13 +95,25 @@ fi
 if [ -n "$eco" ]; then
     make --no-print-directory build/eco1/xcheck.f > /dev/null
 fi
-step floorplan make check-floorplan GRADE="$grade" ECO="$eco"
-step targets make check-targets GRADE="$grade" ECO="$eco"
-step xcheck make check-x GRADE="$grade" ECO="$eco" THREADS="$THREADS"
-step scan make check-scan GRADE="$grade" ECO="$eco" THREADS="$THREADS"
-step flat-timing make flat-timing GRADE="$grade" ECO="$eco"
-step idle-power make check-power-idle GRADE="$grade" ECO="$eco" THREADS="$THREADS"
-if [ -n "$eco" ]; then
+if [ -n "$spare" ]; then
+    make --no-print-directory build/spare/eco1/xcheck.f SPARE=1 > /dev/null
+fi
+step floorplan make check-floorplan GRADE="$grade" ECO="$eco" SPARE="$spare"
+step targets make check-targets GRADE="$grade" ECO="$eco" SPARE="$spare"
+step xcheck make check-x GRADE="$grade" ECO="$eco" SPARE="$spare" THREADS="$THREADS"
+step scan make check-scan GRADE="$grade" ECO="$eco" SPARE="$spare" THREADS="$THREADS"
+step flat-timing make flat-timing GRADE="$grade" ECO="$eco" SPARE="$spare"
+step idle-power make check-power-idle GRADE="$grade" ECO="$eco" SPARE="$spare" THREADS="$THREADS"
+if [ -n "$spare" ]; then
+    step clocks make check-clocks SPARE=1
+    step spares make check-spares SPARE=1
+    step spare-pictures make spare-pictures SPARE=1
+    step dropin make check-dropin SPARE=1
+    step liberty-compare make compare-liberty-grades SPARE=1
+    step liberty make check-liberty SPARE=1
+    step equiv make lane-equiv top-equiv SPARE=1 THREADS="$THREADS"
+    step release-sums reference top-gds check-release-sums THREADS="$THREADS"
+elif [ -n "$eco" ]; then
     step clocks make check-clocks ECO="$eco"
     step release-sums reference top-gds check-release-sums THREADS="$THREADS"
     step dropin make eco1-dropin
