@@ -53,8 +53,9 @@ routing, since the joined logic was deeper than either. The tried fix that
 kept: each counter bit keeps its routed cone, and an AND gate joins the new
 clear in, as the plan's Size row suggests. Found by random values alone, one
 such gate on ``phase[2]`` made the routed netlist differ from the patched RTL
-(eqcheck, NOT-EQUIVALENT on ``ahb_hreadyout``); every gate is now proved by
-SAT before it is used, and that one is rebuilt as a cone.
+(the equivalence checker found them different at ``ahb_hreadyout``); every
+gate is now proved by SAT before it is used, and that one is rebuilt as a
+cone.
 
 Result
 ------
