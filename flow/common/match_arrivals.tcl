@@ -113,7 +113,7 @@ proc try_sizes {clock chain sample start trial} {
         }
         if {[llength $branch]} {
             foreach inst $branch original $branch_originals {
-                size_buffer $inst [lindex $sizes end] $original
+                size_buffer $inst [lindex $sizes [llength $chain]] $original
             }
         }
         set arrival [sample_arrival $sample]
@@ -289,7 +289,7 @@ for {set round 1} {$round <= $::env(MATCH_ROUNDS)} {incr round} {
         }
         if {[llength $branch]} {
             foreach inst $branch original $branch_originals {
-                size_buffer $inst [lindex $sizes end] $original
+                size_buffer $inst [lindex $sizes [llength $kept]] $original
                 if {[[$inst getMaster] getName] ne $original} {
                     lappend changed $inst
                 }
@@ -328,10 +328,16 @@ for {set round 1} {$round <= $::env(MATCH_ROUNDS)} {incr round} {
         }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-        -or_seed $::env(ROUTE_SEED) -output_drc $reports/6_route_drc.rpt -verbose 1
+    if {[llength $changed]} {
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+            -or_seed $::env(ROUTE_SEED) -output_drc $reports/6_route_drc.rpt -verbose 1
+    }
 
-    # Measure the round's trees
+    # Measure the round's trees, unless no trial came closer than the trees as built
+    if {![llength $changed]} {
+        puts "match: round $round changes no cell"
+        break
+    }
     match_extract 6_match_round$round
     set match_routed [match_figures]
     match_report "round $round" $match_routed
