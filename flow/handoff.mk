@@ -2,7 +2,7 @@
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_TOP ?= $(ENGINE)
-HANDOFF_FOLDERS := gds lef lib netlist spef sdc
+HANDOFF_FOLDERS := gds lef lib netlist spef sdc spares
 HANDOFF_SDC := $(sort $(foreach level,ina_engine ina_lane,$(foreach mode,func shift,constraints/$(level)$(GRADE_SUFFIX).$(mode).sdc)))
 
 # Kit views of each corner
@@ -54,6 +54,7 @@ handoff:
 	$(call handoff_copy,netlist/ina_lane.v,$(LANE)/6_final.v,$(LANE)/6_final.odb,Routed gate netlist of the partition)
 	$(foreach level,ina_engine ina_lane,$(foreach corner,ss tt ff,$(call handoff_copy,spef/$(level)_$(corner).spef,$(HANDOFF_SPEF_$(level)_$(corner)),$(if $(filter ina_lane,$(level)),$(LANE),$(HANDOFF_TOP))/6_final.v,Parasitics of the routed $(level) at $(HANDOFF_CORNER_NAME_$(corner)))))
 	$(foreach sdc,$(HANDOFF_SDC),$(call handoff_copy,sdc/$(notdir $(sdc)),$(sdc),,Constraints of $(word 1,$(subst ., ,$(notdir $(sdc)))) in $(HANDOFF_MODE_NAME_$(word 2,$(subst ., ,$(notdir $(sdc)))))))
+	$(if $(SPARE_CELLS),$(foreach level,ina_engine ina_lane,$(call handoff_copy,spares/$(level)_spares.txt,$(BUILD)/spares/$(level)/spares_routed.txt,$(if $(filter ina_lane,$(level)),$(LANE),$(HANDOFF_TOP))/6_final.def,Spare table of the routed $(level): each cluster with its centre and box and its cells by instance name and cell)))
 	@{ printf '%-28s %12s  %-64s  %s\n' File Bytes SHA-256 Contents; \
 	while IFS=$$'\t' read -r name source text; do \
 		printf '%-28s %12s  %-64s  %s (%s)\n' "$$name" "$$(stat -c %s $(HANDOFF)/$$name)" \

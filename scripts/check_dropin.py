@@ -109,7 +109,7 @@ def compare_pin(name, reference, grade, tolerance):
         else:
             unmatched.remove(match)
     for shape in missing:
-        differences.append(f"pin {name}: reference shape {show(shape)} has no match in the grade")
+        differences.append(f"pin {name}: reference shape {show(shape)} has no match in the checked abstract")
     for shape in unmatched:
         differences.append(f"pin {name}: grade shape {show(shape)} has no match in the reference")
     return differences
@@ -142,7 +142,7 @@ def main():
         differences.append(f"SIZE {reference_size[0]:g} x {reference_size[1]:g} became "
                            f"{grade_size[0]:g} x {grade_size[1]:g}")
     for name in sorted(set(reference_pins) - set(grade_pins)):
-        differences.append(f"pin {name}: missing in the grade")
+        differences.append(f"pin {name}: missing in the checked abstract")
     for name in sorted(set(grade_pins) - set(reference_pins)):
         differences.append(f"pin {name}: not in the reference")
 
@@ -154,7 +154,7 @@ def main():
         differences += compare_pin(name, reference_pins[name], grade_pins[name], tolerance)
 
     print(f"dropin: size {reference_size[0]:g} x {reference_size[1]:g} um in the reference, "
-          f"{grade_size[0]:g} x {grade_size[1]:g} um in the grade")
+          f"{grade_size[0]:g} x {grade_size[1]:g} um in the checked abstract")
     print(f"dropin: {len(common)} pins compared ({shapes} shapes, tolerance {arguments.tolerance:g} um), "
           f"{len(differences)} differences")
     for line in differences[:arguments.show]:
