@@ -63,3 +63,17 @@ ina_lane_1750,setup_slack_ns,0.014191
 ina_lane_1750,synth_cells,16952
 ina_lane_1750,timed_endpoints,22520
 ina_lane_1750,wire_length_um,140202
+ina_lane_spare,bench_latency_cycles,5
+ina_lane_spare,bench_throughput_gbps,6400
+ina_lane_spare,cell_area_um2,3103.44
+ina_lane_spare,core_area_um2,7978.18
+ina_lane_spare,die_area_um2,8020.17
+ina_lane_spare,excepted_endpoints,0
+ina_lane_spare,exceptions,2
+ina_lane_spare,hold_slack_ns,0.00965
+ina_lane_spare,period_ns,0.64
+ina_lane_spare,power_mw,49.0963
+ina_lane_spare,setup_slack_ns,0.010271
+ina_lane_spare,synth_cells,15950
+ina_lane_spare,timed_endpoints,22584
+ina_lane_spare,wire_length_um,137853
