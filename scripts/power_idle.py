@@ -251,6 +251,9 @@ def read_report(path):
     if len(counts) != 2:
         raise ValueError("unparsed parasitics section")
     report["parasitics"] = dict((kind, int(count)) for count, kind in counts)
+    if "open_drivers" not in sections or not sections["open_drivers"].strip().isdigit():
+        raise ValueError("no count of open drivers")
+    report["open_drivers"] = int(sections["open_drivers"])
 
     groups = json.loads(sections["groups"])
     for group in GROUPS:
@@ -298,9 +301,11 @@ def judge(args):
         annotated = sum(count for source, count in annotation.items() if source != "unannotated")
         total = annotated + annotation["unannotated"]
         share = annotated / total if total else 0.0
-        bare = report["parasitics"]["unannotated"] + report["parasitics"]["partially unannotated"]
-        print("power:   %-8s %8d of %8d pins (%.2f%%), %d of %d cells' drivers" % (
-            scenario, annotated, total, 100.0 * share, bare, report["cells"]))
+        # Drivers of no load, such as the open outputs of spare gates, need no parasitics
+        bare = report["parasitics"]["unannotated"] + report["parasitics"]["partially unannotated"] \
+            - report["open_drivers"]
+        print("power:   %-8s %8d of %8d pins (%.2f%%), %d of %d cells' drivers, %d open drivers left out" % (
+            scenario, annotated, total, 100.0 * share, bare, report["cells"], report["open_drivers"]))
         if share < args.least_annotated:
             status = fail("%s: only %.2f%% of the pins have activity, below %.2f%%" % (
                 scenario, 100.0 * share, 100.0 * args.least_annotated))

@@ -47,6 +47,19 @@ heading $report annotation
 report_activity_annotation >> $report
 heading $report parasitics
 report_parasitic_annotation >> $report
+
+# Count the unannotated drivers that drive nothing, such as the open outputs of spare gates,
+# which the router extracts nothing for
+with_output_to_variable unannotated {report_parasitic_annotation -report_unannotated}
+set open_drivers 0
+foreach line [split $unannotated \n] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name] || ![llength [get_pins -quiet $name]]} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] < 2 && ![llength [get_ports -quiet -of_objects $net]]} {
+        incr open_drivers
+    }
+}
+heading $report open_drivers $open_drivers
 heading $report groups
 report_power -format json -digits 4 >> $report
 heading $report srams
