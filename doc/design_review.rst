@@ -8,8 +8,8 @@ that covers it. Runs of the testbench are named by their ``+test`` argument.
 Rows R1 to R13 come from the first review of the plan, rows S1 to S5 from a
 second one, rows V1 to V6 from a review of the reshaped outline and the
 rebuilt supply grid, rows G1 to G7 from a review of the 1.75 GHz speed
-grade, and rows E1 to E5 from a review of ECO 1, the counter clear of release
-1.2.
+grade, rows E1 to E5 from a review of ECO 1, the counter clear of release
+1.2, and rows B1 to B6 from a review of the spare cells of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +340,65 @@ grade, and rows E1 to E5 from a review of ECO 1, the counter clear of release
        its mutants; ``make eco1-copy-coverage`` counts the copies in flight
        at the completion (50 of 96 swept clears), which the testbench cannot
        see from the ports
+   * - B1
+     - A fresh synthesis moves the spine's area by about 1% (29,994 cells of
+       the patched RTL against 30,355), which the area-derived width rounds to
+       60.912 or 61.776 um, so the east partitions, the H-tree's centre, the
+       east pins and the die edge move by 0.432 um
+     - serious
+     - The outline is fixed as 1.0's, as the grade fixes it (spine 61.344 um,
+       partition 380 rows, die 734.400 x 124.740 um), and the floorplan check
+       reports the spine's utilization with the ECO logic and the spares
+     - ``make check-dropin SPARE=1`` (every pin of both abstracts against
+       1.0's) and the frozen check of ``ina_lane_spare`` and
+       ``ina_engine_spare`` (pins, pin order and outline against 1.0's routed
+       DEF), spare-route-1
+   * - B2
+     - Port budgets count from each build's own mean arrival while the chip's
+       tree is balanced to 1.0's; a ``fabric_clk`` mean 7.1 ps later fails
+       1.0's worst FF hold path (``ahb_hready`` to ``transfer_valid``,
+       +7.08 ps) in the chip while the level's own sign-off passes
+     - serious
+     - Means and port registers within 5 ps of 1.0's at SS and FF, reached by
+       an arrival-matching stage after routing at each level, with the timing
+       model compared with 1.0's on every port arc
+     - ``make check-clocks SPARE=1`` against 1.0's check, ``make
+       compare-liberty-grades SPARE=1``, spare-clock-1
+   * - B3
+     - A square grid of pitch P reaches only P, four clusters on a band's
+       mid-line leave its edge 18.3 um away, and 30 clusters of two flops make
+       the partition's chains unequal (638 or 639)
+     - serious
+     - A staggered grid (rows 15 um apart, 30 um along a row, alternate rows
+       offset by 15 um), one flop a cluster in the partition, its count a
+       multiple of eight, channel clusters by their registers, and the share
+       restated as about 1.5% and 1% and at most 2.5%
+     - ``make check-spares SPARE=1`` (worst reach and share of each routed
+       level) and its selftest, the scan shift with eight equal chains
+       (``make check-scan SPARE=1``), spare-place-1
+   * - B4
+     - At the plan's first grid the partitions held 384 spare flops and the
+       spine some 70 more, three times the stated 100 to 200 clock sinks
+     - minor
+     - One flop a cluster in the partition, two in the spine and channels,
+       and the tree's figures measured again
+     - The clock tree report and ``make check-clocks SPARE=1``, with the
+       spare tables' flop counts (spare-place-1)
+   * - B5
+     - "No repair buffer drives a spare input" also bars hold buffers on the
+       spare flops' scan inputs, while 1.0's worst partition hold at FF is
+       already a scan link (+9.8 ps)
+     - minor
+     - The rule covers the tied inputs only: the gates and the tie nets are
+       ``dont_touch``, the flops are not, and their scan links are repaired
+       like any other
+     - Shift-mode hold at FF in the whole sign-off runs and flat timing of
+       release 1.3 (spare-signoff-1)
+   * - B6
+     - The ECO 1 record notes that highlighted cells did not show in the batch
+       picture, so a spare picture drawn that way shows no cluster
+     - minor
+     - Each cluster is drawn as a labelled box from the spare table over the
+       routed level
+     - ``make spare-pictures SPARE=1``, which fails unless it draws as many
+       boxes as the table has clusters (``runs/pictures``)

@@ -647,6 +647,87 @@ the patched command logic reads.
 The AHB-Lite ports keep their budgets of 1 ns in each direction, which the
 ECO's layout meets in sign-off.
 
+Release 1.3 (spare cells)
+-------------------------
+
+Release 1.3 carries release 1.2's function (ECO 1's counter clear) and adds
+clusters of spare cells at both levels, so that a later fix can be made in
+metal and via layers alone. Both levels are built again from synthesis, and
+both keep 1.0's outline: ``make check-dropin SPARE=1`` finds the die
+(734.400 x 124.740 um), all 8,357 pins of the top's abstract and every pin of
+the partition's abstract equal to 1.0's, and the partitions sit in 1.0's
+places. Nothing changes at the pins, and software sees release 1.2's
+behaviour. Build the hand-off files with ``make handoff SPARE=1``, into
+``build/spare/handoff``. They hold the spare table of each routed level
+(``spares/ina_lane_spares.txt`` and ``spares/ina_engine_spares.txt``), which
+gives each cluster's centre, box and cells by instance name, beside the
+pictures ``runs/pictures/ina_lane_spares.png`` and
+``runs/pictures/ina_engine_spares.png``.
+
+.. list-table:: Spare clusters of release 1.3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - ``ina_lane``, each copy
+     - ``ina_engine``, own cells
+   * - Clusters, spare cells, spare flops
+     - 32, 384, 32
+     - 57, 741, 114
+   * - Worst register-to-cluster distance
+     - 14.74 um
+     - 14.88 um
+   * - Share of the standard-cell area
+     - 1.43%
+     - 1.27%
+
+The spare flops are sinks of the clock trees. The partition's tree is matched
+to 1.0's insertion (228.0 ps at SS against 228.3 ps), but the top's trees are
+not all within 5 ps of 1.0's: the mean ``pipe_clk`` arrival is 3.3 ps later at
+SS and 1.3 ps at FF, the mean ``fabric_clk`` arrival 8.9 ps later at SS and
+4.7 ps at FF, the ``fabric_clk`` port registers (the AHB-Lite slave) up to
+12 ps later, and the ``in_hdr`` registers up to 15.4 ps earlier at SS
+(``make check-clocks SPARE=1``, run spare-clock-1). A chip tree balanced to
+1.0 therefore sees those ports' registers that much off, and the row stays
+open.
+
+The timing models of release 1.3 were compared with 1.0's on every port arc
+(``make compare-liberty-grades SPARE=1``, table in
+``build/spare/liberty_grades/table.txt``):
+
+.. list-table:: Release 1.3 minus 1.0, in ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Mean over all ports, SS, fall and rise
+     - Largest, SS
+     - Largest, FF
+   * - Clock to output
+     - +1.7 to +4.8
+     - -328 at ``ahb_hresp``
+     - -133 at ``ahb_hresp``
+   * - Setup at the inputs
+     - +9.2 to +10.2
+     - +995 at ``scan_en``
+     - +512 at ``scan_en``
+   * - Hold at the inputs
+     - -7.6 to -9.1
+     - -89.0 at ``in_slice[346]``
+     - -43.3 at ``in_slice[973]``
+   * - Clock-tree path, latest
+     - -1.8 to +3.0
+     - +6.5 at ``fabric_clk``
+     - +3.9 at ``fabric_clk``
+   * - Pin capacitance (fF)
+     - +0.05
+     - -5.05 at ``scan_in[6]``
+     - -5.05 at ``scan_in[6]``
+
+The largest differences lie on the AHB-Lite slave, which ECO 1 rebuilt and
+whose clock moved, and on ``scan_en``, whose buffer tree was built again.
+Every functional port meets its budget in the level's own sign-off.
+
 What is open
 ------------
 

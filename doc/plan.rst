@@ -1032,3 +1032,121 @@ The ECO is all-layer, not metal-only: 1.0 has no spare cells, so the new
 cells are placed in the spine. Its size follows the Size row of the ECO's
 plan: the counters keep their cones behind one gate each instead of
 replacing about 500 cells.
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 is the base for a metal-only ECO. It carries release 1.2's
+function, is built again from synthesis at both levels with clusters of
+spare cells placed in both, and drops into release 1.0's place at
+1.5625 GHz. ``make`` with ``SPARE=1`` builds it in ``build/spare``. The
+partition is built from 1.0's RTL, and the top from the copy of the RTL that
+ECO 1's patches make (``build/spare/eco1``), whose bench and model are the
+patched copies too. Without ``SPARE`` every build is as released.
+
+Outline
+~~~~~~~
+
+The outline is fixed as the grade fixes it, not derived from the synthesized
+area: 380 rows in the partition (``LANE_CORE_ROWS``) and a spine of
+61.344 um (``ENGINE_SPINE_WIDTH``), which give 1.0's die, partition places,
+channels, pins and H-tree. The patched top synthesizes to 4,974.9 um2 of
+cells in the spine against 1.0's 5,013.6 um2, and the floorplan check reports
+the spine's utilization after placement with the ECO logic and the spares.
+
+Clusters
+~~~~~~~~
+
+A cluster holds the cells below. Its cells sit in two rows next to each
+other, the tie cell and the flops in the lower row, so that a fix can use a
+gate and its neighbour with short wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Cell
+     - Partition
+     - Top
+   * - ``SDFHx1_ASAP7_75t_R`` scan flop
+     - 1
+     - 2
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 2 each
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+     - 1 each
+   * - ``BUFx2``
+     - 1
+     - 1
+   * - ``TIELOx1``, holding every gate input and flop D
+     - 1
+     - 1
+   * - Area
+     - 1.385 um2
+     - 1.750 um2
+
+Every gate input reaches its cluster's tie cell through a net of its own
+cluster, so that a metal fix can cut it, and every output is left open. The
+gates and tie nets are ``dont_touch``, so repair neither sizes nor buffers
+them. The flops are not, because the tree builder must take them as sinks:
+each takes the clock net of the nearest scan flop that is not a
+synchronizer's first stage (in the partition a gated branch clock, in the
+spine ``pipe_clk`` or ``fabric_clk``), its D from the tie cell, its shift
+enable from ``scan_en``, and its scan input from the chain stitched by
+location. Its scan links are repaired for hold like any other.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+Every register must lie within 15 um of a cluster, Manhattan between centres.
+Clusters sit on a staggered grid, rows 15 um apart, points 30 um apart along
+a row and alternate rows offset by 15 um, which reaches every point within
+15 um. ``scripts/spare_grid.py`` moves each grid point to the nearest place
+where a cluster's two rows fit (outside the SRAMs, the partitions and their
+halos), drops points that reach no register on their own, and adds a point at
+the farthest register until every register is within reach. It tries grid
+origins an eighth of the step and a quarter of the pitch apart and radii from
+14 to 15 um, and keeps the fewest clusters, then the shortest worst reach.
+The partition's count is rounded up to a multiple of its eight chains, so
+that they stay equal. At the top, where legalizing the crowded spine moves
+clusters further, a cluster is added at a register left within 0.25 um of
+the reach, up to ten times.
+
+``flow/common/spares.tcl`` runs inside the placement stage, after the first
+legalization of the global placement and before timing repair. It finds the
+registers and the cell area by query, places the clusters, legalizes them
+and fixes them in place, and writes the spare table ``reports/spares.txt``
+(cluster, grid place, cells) and its figures. ``make check-spares`` checks
+each routed level against its table: the mix, each tie net routed and
+holding only its cluster's pins, open outputs, every spare flop on a chain,
+the worst reach and the share of the standard-cell area without filler and
+taps (at most 2.5%). The spare cells stay out of the function's counts: the
+floorplan check counts the function's scan flops apart from them, and the
+hold-buffer share leaves them out. Utilization after placement, power, the
+SLVT share and the static drop include them.
+
+Clock at the ports
+~~~~~~~~~~~~~~~~~~
+
+The chip's clock tree is built for 1.0, so the mean arrival of ``pipe_clk``
+and ``fabric_clk`` and every port register's arrival must stay within 5 ps
+of 1.0's at SS and FF. A new synthesis, new sinks and a new placement move
+them, so each level has an arrival-matching stage after detailed routing
+(``flow/common/match_arrivals.tcl``). 1.0's routed level is timed first on
+its extracted wires, its mean and latest register arrival for each clock and
+corner (``flow/common/clock_reference.tcl``). The stage then times its own
+routed level the same way and tries every size of the buffers from the clock
+pin down to the first branch, one size for the buffers of that branch, at
+the top one size for the leaves below it, a level of a single buffer taken
+out, and a delay cell at the pin. The trial whose shift of a sample of the
+clock's registers brings the mean and latest arrival closest at both corners
+is kept, the changed cells are legalized with every other cell locked, and
+their nets are routed again. A clock still more than 2 ps off is matched once
+more from its new wires, three rounds at most. In the partition, leaves of
+at most 25 registers (``LANE_CTS_CLUSTER``) give the tree 1.0's seven levels,
+so that the root's trim can reach 1.0's insertion. ``make check-clocks
+SPARE=1`` then compares the routed top's port registers and means with 1.0's
+check. A port register that only one design has, such as those of ECO 1's
+command wait, is judged against 1.0's registers of the same port and clock.
