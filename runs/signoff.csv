@@ -35,6 +35,18 @@ ina_engine_eco1,power_mw,430.518
 ina_engine_eco1,setup_slack_ns,0.015711
 ina_engine_eco1,synth_cells,29986
 ina_engine_eco1,wire_length_um,440462
+ina_engine_spare,bench_latency_cycles,5
+ina_engine_spare,bench_throughput_gbps,6400
+ina_engine_spare,cell_area_um2,7858.28
+ina_engine_spare,core_area_um2,91212.5
+ina_engine_spare,die_area_um2,91609.1
+ina_engine_spare,hold_slack_ns,0.007944
+ina_engine_spare,outline_aspect,5.88745
+ina_engine_spare,period_ns,0.64
+ina_engine_spare,power_mw,433.175
+ina_engine_spare,setup_slack_ns,0.017464
+ina_engine_spare,synth_cells,29952
+ina_engine_spare,wire_length_um,424603
 ina_lane,bench_latency_cycles,5
 ina_lane,bench_throughput_gbps,6400
 ina_lane,cell_area_um2,3066.29
