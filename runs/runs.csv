@@ -41,3 +41,8 @@ release-1.1,2026-12-22,ina_engine,sign-off,0.5,,5.0,,0,7255.6,"make signoff GRAD
 eco1-route-1,2026-12-23,ina_engine,GDS,9.6,0.0,6.8,,0,7894.0,"ECO 1 on release 1.0's routed top: 322 cells added, 59 removed, 0 moved; 128 counter bits keep their cones behind one AND gate each; changed logic setup +16.6 ps (1.0 +40.0), hold +10.1 ps at FF; routed netlist equivalent to the patched RTL; frozen check passes with 16 changed nets routed again below M6 listed"
 eco1-signoff-1,2026-12-23,ina_engine,sign-off,15.7,,6.9,,0,7893.3,"ina_engine_eco1 whole run with --record on eco1-route-1: 25 passed, design failed on the bench's first form (probes bound inside the design, since moved to make eco1-copy-coverage), the four audit checks open at their time-out; the bench of 5153da2 passes design, bench, coverage and mutants (29 of 30, 19 of 20); project checks with ECO=1 all pass"
 release-1.2,2026-12-23,ina_engine,sign-off,15.7,,6.9,,0,7893.3,"make signoff ECO=1 SIGNOFF_ARGS=--release from a clean clone of 3498b3e: 19 of 19 steps; 1.0 and the ECO byte for byte; ina_lane SIGNOFF PASS; ina_engine_eco1 FAIL on the four audit checks alone (27 passed, frozen and goals included); handoff ECO=1 18 files"
+spare-place-1,2026-12-23,ina_lane,GDS,8.6,0.0,9.7,,0,3103.4,"release 1.3 spare stage: 32 clusters, 384 cells, worst reach 14.74 um, share 1.43%; chains of 635; grid radius up to the reach, since a 15 um lattice covers only at 15 um (40 clusters at 14 um)"
+spare-place-1,2026-12-23,ina_engine,GDS,13.9,0.0,7.5,,0,7858.3,"release 1.3 spare stage: 57 clusters (47 on the grid, 10 added after legalization), 741 cells, 114 flops, worst reach 14.88 um, share 1.27%; a grid 1 um under the reach gave 71 clusters"
+spare-clock-1,2026-12-23,ina_engine,GDS,13.9,0.0,7.5,,0,7858.3,"arrival match after routing: partition from 5.4 to 1.7 ps of 1.0 (root chain sized, leaves of 25); top pipe_clk mean +3.3 ps at SS, fabric_clk +8.9 ps; four attempts on fabric_clk missed (sizes with skip or delay cell, branch split twice, leaf sizes); rule open"
+spare-route-1,2026-12-23,ina_engine,GDS,13.9,0.0,7.5,,0,7858.3,"release 1.3 both levels routed: partition setup +8.6 ps, hold +9.7 ps; top +13.9 ps, +7.5 ps; flat 64 of 64; drop-in 8,357 pins equal; equivalent; scan 21 chains; idle 12.16%; Liberty 372 of 372 within 4.70 ps"
+spare-signoff-1,2026-12-23,ina_engine,sign-off,17.5,,7.9,,0,7858.3,"ina_lane_spare whole with --record: SIGNOFF PASS, 28 passed; ina_engine_spare --record on every check but the four audit checks: 26 passed, frozen, equiv, rtl, levels and goals among them, 433.2 mW, drop 1.39%; project checks on 1.3 pass but the clock comparison with 1.0 (open)"
