@@ -20,13 +20,13 @@ check-floorplan: lane-place lane-views top-place
 		| sed 's/^/ina_engine: /' || status=1; \
 	exit $$status
 
-# Break one chain at a partition's scan input on a copy of ECO 1's routed top, the layout on which
-# the check follows chains into the partitions, and expect the scan chain line alone to fail.
+# Break one chain between two partitions on a copy of ECO 1's routed top, the layout on which the
+# check follows chains into the partitions, and expect the chain traces line alone to fail.
 # The DEF is read as it stands, so a missing layout fails instead of starting the ECO's flow.
 FLOORPLAN_SELFTEST := $(BUILD)/floorplan_selftest
 FLOORPLAN_SELFTEST_DEF ?= $(ECO1)/6_final.def
-FLOORPLAN_SELFTEST_PIN := u_lane0 scan_in[3]
-FLOORPLAN_SELFTEST_HOST := u_lane0 scan_in[4]
+FLOORPLAN_SELFTEST_PIN := u_lane1 scan_in[3]
+FLOORPLAN_SELFTEST_HOST := u_lane1 scan_in[4]
 
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest:
@@ -38,10 +38,10 @@ check-floorplan-selftest:
 	@status=0; \
 	python3 scripts/check_top_floorplan.py $(FLOORPLAN_SELFTEST_DEF) $(TOP_FLOORPLAN_ARGS) \
 		> $(FLOORPLAN_SELFTEST)/intact.log || status=$$?; \
-	grep -E '^scan chains|passed, [0-9]+ failed' $(FLOORPLAN_SELFTEST)/intact.log | sed 's/^/floorplan selftest: /'; \
+	grep -E '^scan chain|passed, [0-9]+ failed' $(FLOORPLAN_SELFTEST)/intact.log | sed 's/^/floorplan selftest: /'; \
 	test $$status -eq 0 || { echo "check-floorplan-selftest: FAIL, the intact layout exited $$status"; exit 1; }; \
-	grep -q '^scan chains .* 21 inputs.* PASS$$' $(FLOORPLAN_SELFTEST)/intact.log \
-		|| { echo "check-floorplan-selftest: FAIL, the intact layout does not pass 21 chains"; exit 1; }
+	grep -q '^scan chain traces .* 21 of 21 traced.* PASS$$' $(FLOORPLAN_SELFTEST)/intact.log \
+		|| { echo "check-floorplan-selftest: FAIL, the intact layout does not trace 21 chains"; exit 1; }
 	@echo "floorplan selftest: $(FLOORPLAN_SELFTEST_PIN) moved onto the net of $(FLOORPLAN_SELFTEST_HOST)"
 	@awk -v pin=' ( $(FLOORPLAN_SELFTEST_PIN) )' -v host=' ( $(FLOORPLAN_SELFTEST_HOST) )' \
 		'(at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin)); cut++ } \
@@ -52,10 +52,10 @@ check-floorplan-selftest:
 	@status=0; \
 	python3 scripts/check_top_floorplan.py $(FLOORPLAN_SELFTEST)/ina_engine_damaged.def $(TOP_FLOORPLAN_ARGS) \
 		> $(FLOORPLAN_SELFTEST)/damaged.log || status=$$?; \
-	grep -E '^scan chains|FAIL$$|passed, [0-9]+ failed' $(FLOORPLAN_SELFTEST)/damaged.log | sed 's/^/floorplan selftest: /'; \
+	grep -E '^scan chain|FAIL$$|passed, [0-9]+ failed' $(FLOORPLAN_SELFTEST)/damaged.log | sed 's/^/floorplan selftest: /'; \
 	test $$status -eq 1 || { echo "check-floorplan-selftest: FAIL, the damaged layout exited $$status"; exit 1; }; \
-	grep -q '^scan chains .* 20 inputs.* FAIL$$' $(FLOORPLAN_SELFTEST)/damaged.log \
-		|| { echo "check-floorplan-selftest: FAIL, the scan chain line does not count 20 inputs"; exit 1; }; \
+	grep -q '^scan chain traces .* 19 of 21 traced to a scan output, scan_in\[3\] .* FAIL$$' $(FLOORPLAN_SELFTEST)/damaged.log \
+		|| { echo "check-floorplan-selftest: FAIL, the chain traces line does not name scan_in[3]"; exit 1; }; \
 	test "$$(grep -c 'FAIL$$' $(FLOORPLAN_SELFTEST)/damaged.log)" -eq 1 \
-		|| { echo "check-floorplan-selftest: FAIL, other lines fail besides the scan chains"; exit 1; }; \
-	echo "check-floorplan-selftest: PASS, a chain cut at $(FLOORPLAN_SELFTEST_PIN) fails the scan chain line"
+		|| { echo "check-floorplan-selftest: FAIL, other lines fail besides the chain traces"; exit 1; }; \
+	echo "check-floorplan-selftest: PASS, a chain cut at $(FLOORPLAN_SELFTEST_PIN) fails the chain traces line"

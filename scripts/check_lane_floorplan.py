@@ -440,7 +440,68 @@ def check_scan(report, layout, macros, chains, keep_plain=(), lock_up=False, spa
                     and not LATCH.match(layout.components[component][0]):
                 ends_in_partition += 1
                 break
+    # Trace each chain from its scan input port to a scan output port, through buffers and
+    # inverters, flops (SI to QN), lock-up latches (D to Q), hardened partitions (scan_in[k] to
+    # scan_out[k]) and the gate on each output (A to Y). A net whose chain pins are not exactly one
+    # ends the trace.
+    def chain_pins(net):
+        found = []
+        queue = [net]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for component, pin in net_pins.get(net, []):
+                if component == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append((component, pin))
+                    continue
+                master = layout.components.get(component, ("",))[0]
+                if macros.get(master, {}).get("pins", {}).get(pin, {}).get("direction") != "INPUT":
+                    continue
+                if FLOP.match(master) and pin == "SI" or LATCH.match(master) and pin == "D" \
+                        or macros.get(master, {}).get("class") == "BLOCK" and pin.startswith("scan_in[") \
+                        or component.startswith("scan_out_") and component.endswith("_gate") and pin == "A":
+                    found.append((component, pin))
+                elif BUFFER.match(master) or INVERTER.match(master):
+                    output = [name for name, port in macros[master]["pins"].items() if port["direction"] == "OUTPUT"]
+                    if output and (component, output[0]) in pin_net:
+                        queue.append(pin_net[(component, output[0])])
+        return found
+
+    def trace(port):
+        net = pin_net.get(("PIN", port))
+        for _ in range(100000):
+            if net is None:
+                return "%s ends on an open pin" % port
+            found = chain_pins(net)
+            if len(found) != 1:
+                return "%s reaches %d chain pins from net %s" % (port, len(found), net)
+            component, pin = found[0]
+            if component == "PIN":
+                return None
+            master = layout.components[component][0]
+            if FLOP.match(master):
+                net = pin_net.get((component, "QN"), pin_net.get((component, "Q")))
+            elif LATCH.match(master):
+                net = pin_net.get((component, "Q"))
+            elif pin.startswith("scan_in["):
+                net = pin_net.get((component, "scan_out" + pin[len("scan_in"):]))
+            else:
+                net = pin_net.get((component, "Y"))
+        return "%s runs on past 100000 links" % port
+
     limit = "%d chains" % chains
+    stitched = bool(scan_flops) and len(loose) < len(scan_flops)
+    if stitched:
+        broken = [problem for problem in (trace(pin) for pin in sorted(layout.pins) if pin.startswith("scan_in["))
+                  if problem]
+        ports = sum(1 for pin in layout.pins if pin.startswith("scan_in["))
+        report.line("scan chain traces", "%d of %d traced to a scan output%s" % (
+                        ports - len(broken), ports, (", " + broken[0]) if broken else ""),
+                    limit + " from input to output", ports == chains and not broken)
     if scan_flops and len(loose) == len(scan_flops):
         report.line("scan chains", "not stitched yet, every SI takes its own D", limit, "OPEN")
     elif loose:
