@@ -685,8 +685,10 @@ The spare flops are sinks of the clock trees. The partition's tree is matched
 to 1.0's insertion (228.0 ps at SS against 228.3 ps), but the top's trees are
 not all within 5 ps of 1.0's: the mean ``pipe_clk`` arrival is 3.3 ps later at
 SS and 1.3 ps at FF, the mean ``fabric_clk`` arrival 8.9 ps later at SS and
-4.7 ps at FF, the ``fabric_clk`` port registers (the AHB-Lite slave) up to
-12 ps later, and the ``in_hdr`` registers up to 15.4 ps earlier at SS
+4.7 ps at FF, the ``fabric_clk`` port registers (the AHB-Lite slave) 6.7 to
+11.5 ps later, and the spine's ``pipe_clk`` port registers from 15.4 ps
+earlier to 6.2 ps later at SS, while the partitions' clock pins stay within
+2.6 ps
 (``make check-clocks SPARE=1``, run spare-clock-1). A chip tree balanced to
 1.0 therefore sees those ports' registers that much off, and the row stays
 open.

@@ -110,12 +110,15 @@ top as routed.
    arrivals ff: 719 registers compared, largest difference -8.443 ps at pipe_clk u_spine.u_occupancy.read_slot_q1[21]$_DFF_P_/CLK, mean difference +3.142 ps, difference of the mean fabric_clk +4.707 ps, pipe_clk +1.343 ps, limit 5 ps
 
 The mean ``pipe_clk`` arrival is within the rule at both corners, and so are
-the partitions' pins. The ``fabric_clk`` registers are up to 12 ps later at
-SS, and 28 spine registers that ``in_hdr`` feeds (``read_slot_q1`` and
-``lane_slot_q1``) are up to 15.4 ps earlier on a leaf of their own. ECO 1's
+the partitions' pins (-2.6 to +1.9 ps). The port registers are not: all 588
+of ``fabric_clk`` lie 6.7 to 11.5 ps later at SS (251 over 5 ps at FF), and
+121 of the spine's 123 on ``pipe_clk`` more than 5 ps off at SS, from
+-15.4 ps (``read_slot_q1``, which ``in_hdr`` feeds) to +6.2 ps (54 at FF).
+The spread lies below the root, leaf by leaf, where a trim at the root moves
+every register alike. ECO 1's
 new port registers of ``ahb_hresp`` (``copy_wait``, ``reset_copies``) are
 judged against 1.0's registers of that port and lie 3.4 to 4.3 ps outside
 them at FF. The rule stays open as ``dropin_clock_arrivals_spare`` in
 ``signoff/pending``: a root trim cannot reach a difference that lies in the
-tree's branches and one leaf, and matching it needs the tree's own shape
+tree's branches and leaves, and matching it needs the tree's own shape
 matched to 1.0's, or a trim at each leaf.
