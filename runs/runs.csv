@@ -46,3 +46,4 @@ spare-place-1,2026-12-23,ina_engine,GDS,13.9,0.0,7.5,,0,7858.3,"release 1.3 spar
 spare-clock-1,2026-12-23,ina_engine,GDS,13.9,0.0,7.5,,0,7858.3,"arrival match after routing: partition from 5.4 to 1.7 ps of 1.0 (root chain sized, leaves of 25); top pipe_clk mean +3.3 ps at SS, fabric_clk +8.9 ps; four attempts on fabric_clk missed (sizes with skip or delay cell, branch split twice, leaf sizes); rule open"
 spare-route-1,2026-12-23,ina_engine,GDS,13.9,0.0,7.5,,0,7858.3,"release 1.3 both levels routed: partition setup +8.6 ps, hold +9.7 ps; top +13.9 ps, +7.5 ps; flat 64 of 64; drop-in 8,357 pins equal; equivalent; scan 21 chains; idle 12.16%; Liberty 372 of 372 within 4.70 ps"
 spare-signoff-1,2026-12-23,ina_engine,sign-off,17.5,,7.9,,0,7858.3,"ina_lane_spare whole with --record: SIGNOFF PASS, 28 passed; ina_engine_spare --record on every check but the four audit checks: 26 passed, frozen, equiv, rtl, levels and goals among them, 433.2 mW, drop 1.39%; project checks on 1.3 pass but the clock comparison with 1.0 (open)"
+release-1.3,2026-12-23,ina_engine,sign-off,17.5,,7.9,,0,7858.3,"make signoff SPARE=1 SIGNOFF_ARGS=--release from a clean clone of 4a9408d: 21 of 21 steps, 96 min; 1.3's layouts as in spare-route-1, 1.0 rebuilt byte for byte, and 1.1 and 1.2 in the same clone after it; ina_lane_spare SIGNOFF PASS; ina_engine_spare FAIL on the four audit checks alone (26 passed); handoff SPARE=1 20 files"
