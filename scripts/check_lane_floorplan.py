@@ -413,7 +413,10 @@ def check_scan(report, layout, macros, chains, keep_plain=(), lock_up=False, spa
             inverted ^= bool(INVERTER.match(master))
         return net, inverted
 
+    # The spare flops stand on the chains like the function's, so a chain may start on one
     scan_flops = [name for name in flops if SCAN_FLOP.match(layout.components[name][0])]
+    scan_flops += sorted(name for name in spares if name in layout.components
+                         and SCAN_FLOP.match(layout.components[name][0]))
     loose = []
     heads = set()
     for name in scan_flops:
