@@ -91,17 +91,29 @@ check-spares-selftest:
 		inside && !joined && $$1 == "-" && $$2 !~ /^spare_/ { if (sub(/ \(/, " " pin " (")) joined = 1 } \
 		{ print } END { exit !joined }' $(SPARES_SELFTEST_DEF) > $(SPARES_SELFTEST)/joined_output.def; \
 	echo "$$gate" > $(SPARES_SELFTEST)/joined.txt
+	@gate=$$(awk '$$1 !~ /^#/ { for (i = 8; i < NF; i += 2) if ($$(i + 1) ~ /^NAND2/) { print $$i; exit } }' \
+		$(SPARES_SELFTEST)/intact/spares_routed.txt); \
+	units=$$(awk '$$1 == "UNITS" { print $$4; exit }' $(SPARES_SELFTEST_DEF)); \
+	echo "spares selftest: $$gate moves 10 um along its row, off the wires that reach its inputs"; \
+	awk -v cell=$$gate -v shift=$$(( 10 * units )) '$$1 == "COMPONENTS" { inside = 1 } \
+		$$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
+		inside && $$1 == "-" && $$2 == cell { for (i = 4; i < NF; i++) if ($$i == "PLACED" || $$i == "FIXED") { \
+			$$(i + 2) += shift; moved = 1 } } \
+		{ print } END { exit !moved }' $(SPARES_SELFTEST_DEF) > $(SPARES_SELFTEST)/unreached_pin.def; \
+	echo "$$gate" > $(SPARES_SELFTEST)/unreached.txt
 	@echo "spares selftest: a copy cut in half"
 	@head -n $$(( $$(wc -l < $(SPARES_SELFTEST_DEF)) / 2 )) $(SPARES_SELFTEST_DEF) > $(SPARES_SELFTEST)/cut.def
 	@register=$$(cat $(SPARES_SELFTEST)/moved.txt); \
 	tie_net=$$(cat $(SPARES_SELFTEST)/stripped.txt); \
 	gate=$$(cat $(SPARES_SELFTEST)/joined.txt); \
+	unreached=$$(cat $(SPARES_SELFTEST)/unreached.txt); \
 	result=PASS; \
-	for damage in far_register bare_tie joined_output cut; do \
+	for damage in far_register bare_tie joined_output unreached_pin cut; do \
 		case $$damage in \
 			far_register) expected=1; named="problem: register $$register at"; detail="" ;; \
 			bare_tie) expected=1; named="problem: tie net $$tie_net of"; detail="has no routed wire" ;; \
 			joined_output) expected=1; named="problem: output $$gate/Y of"; detail="is not open" ;; \
+			unreached_pin) expected=1; named="lands on $$unreached/A of"; detail="problem: no wire of" ;; \
 			cut) expected=2; named="spares: FAILED, the check could not run"; detail="" ;; \
 		esac; \
 		status=0; \

@@ -49,6 +49,9 @@ reach after legalization, ten times at most: 47 grid clusters and 10 added.
    * - Tie nets routed
      - 32 of 32
      - 57 of 57
+   * - Tie pins reached by a via or wire of their net
+     - 736 of 736
+     - 1,368 of 1,368
    * - Scan chains
      - 8 of 635 flops each
      - 4 of 1,637 to 1,638 (``pipe_clk``), 1 of 870 (``fabric_clk``)
@@ -60,11 +63,21 @@ The 370 spare flops, 256 in the eight partitions and 114 at the top, lie
 within the plan's 300 to 450 new clock sinks. ``make check-spares-selftest SPARE=1`` damages copies of the partition's
 routed DEF and sees the check fail on each: a register moved 21.57 um from the
 nearest cluster, a tie net stripped of its wires, a spare output joined to a
-signal net, and a DEF cut short (could not run).
+signal net, a spare NAND2 moved 10 um along its row off the wires of its
+inputs (``no wire of spare_0_low lands on spare_0_nand0/A``), and a DEF cut
+short (could not run).
 
 The pictures of the routed levels with every cluster drawn as a labelled box
 are ``runs/pictures/ina_lane_spares.png`` and
 ``runs/pictures/ina_engine_spares.png`` (``make spare-pictures SPARE=1``,
-32 and 57 boxes). The check reads each tie net's wires net by net, so a net
-with one wire passes even if one of its pins only touches another shape;
-``dont_touch`` is not in the DEF and is not checked there.
+32 and 57 boxes). The check first read each tie net's wires net by net, so
+that a net with one wire passed even if one of its pins only touched another
+shape. It now also takes each pin's shapes from the LEF, placed by the cell's
+orientation, and needs on each pin of a tie net, the tie cell's output too, a
+via (VIA12 or VIA23) or the centre line of a wire of that net on the pin's own
+metal (M1 or M2; the flops' D and XOR2's B are reached on M2). Run again on
+the same routed DEFs (SHA-256 as in release-1.3) at the commit that added it:
+736 of 736 pins in the partition and 1,368 of 1,368 at the top. The width of a
+wire is not counted, so a wire whose centre line passes beside a pin without
+touching it fails where the metal might touch. ``dont_touch`` is not in the
+DEF and is not checked there.

@@ -29,6 +29,9 @@ KINDS = [
 ]
 MIX = {"tie": 1, "inv": 2, "nand": 2, "nor": 2, "aoi": 1, "oai": 1, "xor": 1, "buf": 1}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+# The cells' signal pins lie on M1 and M2; a wire reaches one on its layer or by a via to it
+PIN_LAYERS = {"M1", "M2"}
+VIA_LAYERS = re.compile(r"^VIA(\d)(\d)")
 
 
 def kind_of(master):
@@ -56,6 +59,7 @@ class Macro:
         self.kind = None
         self.size = None
         self.pins = {}
+        self.shapes = {}
 
     def signal_pins(self, direction):
         return [name for name, (pin_direction, use) in self.pins.items()
@@ -159,6 +163,7 @@ def read_lef(path, macros):
         elif state == "pin" and word == "PORT":
             position += 1
             stack.append("port")
+            layer = None
         else:
             line, words = statement()
             key = words[0]
@@ -172,6 +177,17 @@ def read_lef(path, macros):
                 macro.size = (number(words[1], path, line), number(words[3], path, line))
             elif state == "macro" and key == "CLASS":
                 macro.kind = words[1]
+            elif state == "port" and key == "LAYER":
+                layer = words[1] if len(words) > 1 else None
+            elif state == "port" and key in ("RECT", "POLYGON"):
+                values = words[1:]
+                if values[:1] == ["MASK"]:
+                    values = values[2:]
+                if layer is None or len(values) < 4 or len(values) % 2:
+                    raise CheckError(f"{path}:{line}: cannot read {' '.join(words)!r}")
+                values = [number(value, path, line) for value in values]
+                xs, ys = values[0::2], values[1::2]
+                macro.shapes.setdefault(pin, []).append((layer, min(xs), min(ys), max(xs), max(ys)))
             elif state == "pin" and key in ("DIRECTION", "USE"):
                 direction, use = macro.pins[pin]
                 if key == "DIRECTION":
@@ -189,12 +205,14 @@ def read_lef(path, macros):
 # DEF
 
 class Net:
-    __slots__ = ("pins", "wires", "length")
+    __slots__ = ("pins", "wires", "length", "landings")
 
     def __init__(self, pins):
         self.pins = pins
         self.wires = 0
         self.length = 0
+        # (layer, x1, y1, x2, y2) of every wire segment and via on the pin layers, in database units
+        self.landings = []
 
 
 class Design:
@@ -319,6 +337,7 @@ def read_wiring(words, index, net, path, line):
         points = 0
         length = 0
         last = None
+        landing = layer in PIN_LAYERS
         while index < count and words[index] not in ("NEW", "+"):
             word = words[index]
             if word == "(":
@@ -336,6 +355,10 @@ def read_wiring(words, index, net, path, line):
                     number(words[index + 3], path, line, True)
                 if last is not None:
                     length += abs(x - last[0]) + abs(y - last[1])
+                if landing:
+                    start = last if last is not None else (x, y)
+                    net.landings.append((layer, min(start[0], x), min(start[1], y),
+                                         max(start[0], x), max(start[1], y)))
                 last = (x, y)
                 points += 1
                 index = close + 1
@@ -357,6 +380,12 @@ def read_wiring(words, index, net, path, line):
             elif word in (")", ";"):
                 raise CheckError(f"{path}:{line}: net {net} has wiring it cannot read at {word!r}")
             else:
+                # A via at the last point touches the two metals that its name gives
+                via = VIA_LAYERS.match(word)
+                if last is not None and via:
+                    for metal in ("M" + via.group(1), "M" + via.group(2)):
+                        if metal in PIN_LAYERS:
+                            net.landings.append((metal, last[0], last[1], last[0], last[1]))
                 index += 1
         if points == 0:
             raise CheckError(f"{path}:{line}: net {net} has a {layer} element without a point")
@@ -518,6 +547,36 @@ def box_of(design, macros, name):
         width, height = height, width
     scale = design.units
     return (x / scale, y / scale, x / scale + width, y / scale + height)
+
+
+def pin_shapes(design, macros, name, pin):
+    """A placed cell's pin shapes as (layer, x1, y1, x2, y2) in database units"""
+    master, place = design.components[name]
+    macro = macros[master]
+    width, height = macro.size
+    x, y, orient = place
+    scale = design.units
+    shapes = []
+    for layer, x1, y1, x2, y2 in macro.shapes.get(pin, []):
+        if orient == "N":
+            box = (x1, y1, x2, y2)
+        elif orient == "S":
+            box = (width - x2, height - y2, width - x1, height - y1)
+        elif orient == "FN":
+            box = (width - x2, y1, width - x1, y2)
+        elif orient == "FS":
+            box = (x1, height - y2, x2, height - y1)
+        else:
+            raise CheckError(f"{name} stands in orientation {orient}, which the check does not read")
+        shapes.append((layer, x + round(box[0] * scale), y + round(box[1] * scale),
+                       x + round(box[2] * scale), y + round(box[3] * scale)))
+    return shapes
+
+
+def landed(net, shapes):
+    """Whether a via or the centre line of a wire of the net touches one of the shapes on its layer"""
+    return any(layer == shape[0] and x1 <= shape[3] and shape[1] <= x2 and y1 <= shape[4] and shape[2] <= y2
+               for layer, x1, y1, x2, y2 in net.landings for shape in shapes)
 
 
 def centre(box):
@@ -687,6 +746,8 @@ def main():
     # Check the tie net and the open outputs of each cluster
     tie_nets = 0
     shortest_tie = None
+    tied_pins = 0
+    landed_pins = 0
     for cluster, _, _, _ in clusters:
         cells = present[cluster]
         ties = [cell for cell in cells if kind_of(design.components[cell][0]) == "tie"]
@@ -723,12 +784,31 @@ def main():
         for other in net.pins:
             if other not in wanted:
                 problem("tie", f"tie net {tie_net} of {cluster} also holds {show(other)}")
+        # Each pin of the tie net, the tie cell's output too, takes a via or wire of the net on
+        # its own shape, so that no pin is joined by abutment alone
+        for cell, pin in sorted(wanted):
+            if (cell, pin) not in net.pins:
+                continue
+            tied_pins += 1
+            try:
+                shapes = pin_shapes(design, macros, cell, pin)
+            except CheckError as error:
+                problem("landing", str(error))
+                continue
+            if not shapes:
+                problem("landing", f"the LEF gives {cell}/{pin} of {cluster} no shape")
+            elif not landed(net, shapes):
+                problem("landing", f"no wire of {tie_net} lands on {cell}/{pin} of {cluster}")
+            else:
+                landed_pins += 1
         if net.wires == 0:
             problem("tie", f"tie net {tie_net} of {cluster} has no routed wire")
         else:
             tie_nets += 1
             length = net.length / design.units
             shortest_tie = length if shortest_tie is None else min(shortest_tie, length)
+    print(f"spares: {landed_pins} of {tied_pins} pins of the tie nets reached by a via or wire of their net",
+          flush=True)
     print(f"spares: {tie_nets} of {len(clusters)} tie nets routed"
           + (f", the shortest with {shortest_tie:.2f} um of wire" if shortest_tie is not None else ""),
           flush=True)
@@ -885,6 +965,7 @@ def main():
         ("worst cluster", worst[2] if worst else "-"),
         ("reach limit um", f"{arguments.reach:g}"),
         ("tie nets routed", f"{tie_nets} of {len(clusters)}"),
+        ("tie pins reached", f"{landed_pins} of {tied_pins} by a via or wire of their net"),
         ("spare flops chained", f"{chained} of {spare_flops}"),
         ("problems", len(problems)),
     ]
