@@ -183,4 +183,10 @@ What stays open
 - The spare check reads each tie net's wires net by net, so a net with a
   wire passes even if one of its pins only touches; ``dont_touch`` is not in
   the DEF. The worst reach leaves 0.26 um and 0.12 um in hand.
+
+After the release, on the same layouts: the spare check now needs a via or
+wire of the tie net on each tied pin (736 of 736 and 1,368 of 1,368,
+spare-place-1); the floorplan check counts a chain that starts on a spare
+flop (8 of 8 chain inputs on the routed partition, where it read 7); and the
+four audit checks timed out again at every top (audit-retry-1).
 - The mutants' survivors are release 1.0's (the plan, section Verification).
