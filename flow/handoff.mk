@@ -118,20 +118,31 @@ env DESIGN=$(LIBERTY_DESIGN) CORNER=$(1) LIB_FILES='$(HANDOFF_KIT_$(1))' \
 endef
 
 # Start the corners side by side, then compare their figures with the models
-# A model older than its layout, or parasitics older than their netlist, would compare two
-# different layouts.
+# Models of another layout, or parasitics older than their netlist, would compare two different
+# layouts. The views' content stamp names the layout that the models were written from by its
+# SHA-256: it must be the layout's as it stands, and the models no older than the stamp, so that
+# a stage run again with the same result does not count as a change. Parasitics written by the
+# views' sessions (views/) come with the models; the others must be newer than their netlist.
 .PHONY: check-liberty
 check-liberty: override THREADS = $(LIBERTY_CHECK_THREADS)
 check-liberty:
 	@for file in $(LIBERTY_INPUTS); do \
 		test -s $$file || { echo "liberty: $$file is missing"; exit 1; }; \
 	done
-	@for model in $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_MODEL_$(corner))); do \
-		test ! $(LIBERTY_LEVEL)/6_final.odb -nt $$model \
-			|| { echo "liberty: $$model is older than $(LIBERTY_LEVEL)/6_final.odb"; exit 1; }; \
-	done
+	@layout=$(LIBERTY_LEVEL)/6_final.odb; \
+	stamps=$$(grep -l -F "  $$layout" $(BUILD)/stamps/*_views.sha 2>/dev/null); \
+	test "$$(echo $$stamps | wc -w)" -eq 1 \
+		|| { echo "liberty: not one views stamp in $(BUILD)/stamps names $$layout ($${stamps:-none})"; exit 1; }; \
+	sum=$$(sha256sum $$layout | cut -d' ' -f1); \
+	grep -q -x -F "$$sum  $$layout" $$stamps \
+		|| { echo "liberty: $$stamps records another $$layout than the one that stands"; exit 1; }; \
+	for model in $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_MODEL_$(corner))); do \
+		test ! $$stamps -nt $$model || { echo "liberty: $$model is older than $$stamps"; exit 1; }; \
+	done; \
+	echo "liberty: models written from $$layout as it stands (SHA-256 $${sum:0:12}, $$stamps)"
 	@for pair in $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_LEVEL)/6_final.v:$(HANDOFF_SPEF_$(LIBERTY_DESIGN)_$(corner)) \
 			$(if $(LIBERTY_PARTITION),$(LANE)/6_final.v:$(HANDOFF_SPEF_$(LIBERTY_PARTITION)_$(corner)))); do \
+		case $${pair#*:} in */views/*) continue ;; esac; \
 		test ! $${pair%%:*} -nt $${pair#*:} || { echo "liberty: $${pair%%:*} is newer than $${pair#*:}"; exit 1; }; \
 	done
 	@rm -f $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_CHECK)/$(corner)/flat.txt) $(LIBERTY_CHECK)/report.txt

@@ -128,6 +128,9 @@ group_release_checks() {
     # name paths from the spine's scan inputs.
     signoff_step ina_engine-early run signoff/ina_engine.toml --early build/ina_engine/5_1_stitch.def --out "$out/ina_engine-early"
     step targets make check-targets
+    # The partition's timing model of each corner, written in a session of its own, against flat
+    # timing of its routed netlist at that corner
+    step lane-liberty make check-liberty LIBERTY_DESIGN=ina_lane LIBERTY_CHECK=build/liberty_check_lane
     step xcheck make check-x
     step scan make check-scan
     step dropin-selftest make check-dropin-selftest
@@ -171,6 +174,7 @@ group_grade_checks() {
     signoff_step ina_lane_$grade-early run signoff/ina_lane_$grade.toml --early $gbuild/ina_lane/5_place.def --out "$out/ina_lane_$grade-early"
     signoff_step ina_engine_$grade-early run signoff/ina_engine_$grade.toml --early $gbuild/ina_engine/5_1_stitch.def --out "$out/ina_engine_$grade-early"
     step targets-$grade make check-targets GRADE=$grade
+    step lane-liberty-$grade make check-liberty LIBERTY_DESIGN=ina_lane GRADE=$grade LIBERTY_CHECK=$gbuild/liberty_check_lane
     step scan-$grade make check-scan GRADE=$grade
 
     # Pins of both levels against 1.0's abstracts
@@ -208,6 +212,7 @@ group_spare_checks() {
     signoff_step ina_lane_spare-early run signoff/ina_lane_spare.toml --early build/spare/ina_lane/5_place.def --out "$out/ina_lane_spare-early"
     signoff_step ina_engine_spare-early run signoff/ina_engine_spare.toml --early build/spare/ina_engine/5_1_stitch.def --out "$out/ina_engine_spare-early"
     step targets-spare make check-targets SPARE=1
+    step lane-liberty-spare make check-liberty LIBERTY_DESIGN=ina_lane SPARE=1 LIBERTY_CHECK=build/spare/liberty_check_lane
     step scan-spare make check-scan SPARE=1
 
     # Clock arrivals and pins against release 1.0's, whose clock check and views must be done

@@ -103,6 +103,9 @@ step targets make check-targets GRADE="$grade" ECO="$eco" SPARE="$spare"
 step xcheck make check-x GRADE="$grade" ECO="$eco" SPARE="$spare" THREADS="$THREADS"
 step scan make check-scan GRADE="$grade" ECO="$eco" SPARE="$spare" THREADS="$THREADS"
 step flat-timing make flat-timing GRADE="$grade" ECO="$eco" SPARE="$spare"
+# The partition's timing model of each corner against flat timing of the routed partition
+step lane-liberty make check-liberty LIBERTY_DESIGN=ina_lane GRADE="$grade" ECO="$eco" SPARE="$spare" \
+    LIBERTY_CHECK="$build/liberty_check_lane"
 step idle-power make check-power-idle GRADE="$grade" ECO="$eco" SPARE="$spare" THREADS="$THREADS"
 if [ -n "$spare" ]; then
     step clocks make check-clocks SPARE=1
