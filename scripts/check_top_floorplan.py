@@ -138,7 +138,9 @@ def main():
     core = layout.core()
     for name, (master, status, x, y, orient) in layout.components.items():
         macro = macros.get(master)
-        if macro is None or not is_standard_cell(macro) or is_tap(macro) or status == "UNPLACED":
+        # Filler and decap cells of a routed layout take no part in the utilization
+        if macro is None or not is_standard_cell(macro) or is_tap(macro) or status == "UNPLACED" \
+                or macro["class"] in ("CORE SPACER", "CORE DECAP") or master.startswith(("FILLER", "DECAP")):
             continue
         box = layout.box(name, macros)
         if spine[0] <= box[0] and box[2] <= spine[1]:
