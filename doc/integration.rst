@@ -374,13 +374,15 @@ reset, because the address phase is captured in registers without reset.
 
 Bring the engine up as follows:
 
-#. Start both clocks with ``pipe_rst_n`` and ``fabric_rst_n`` asserted, and
+#. Start both clocks with ``pipe_rst_n`` and ``fabric_rst_n`` asserted. Hold
+   both asserted together for at least two cycles of the slower clock, then
    release them in either order.
 #. Write ``JOB_MASK[j]`` for each job that you use, and clear the slots that
    the jobs will use with ``SLOT_CMD`` CLEAR or CLEAR_ALL.
 #. Set ``CTRL.ENABLE``. About ten ``pipe_clk`` cycles after the pipe domain
    receives it, the clock gates are open and ``in_hdr_ready`` rises.
-   ``STATUS.RUNNING`` follows within about seven ``fabric_clk`` cycles.
+   ``STATUS.RUNNING`` follows with the next counter copy (:doc:`interface`,
+   section Counters).
 #. Offer passes while ``in_hdr_ready`` is high.
 
 To stop the engine, clear ``CTRL.ENABLE``. ``in_hdr_ready`` falls at once, the

@@ -251,8 +251,9 @@ passes to one slot therefore behave as if each had waited for the one ahead.
 
 Outside a valid cycle ``out_disp`` is ``2'b00``. While the engine runs,
 ``out_slice`` carries ``in_slice`` from five cycles earlier in every cycle that
-holds no RESULT. When the engine stops its clocks, ``out_slice`` keeps its last
-value.
+holds no RESULT. While the engine opens, drains or is in reset, ``out_slice``
+is undefined outside a valid cycle. When the engine stops its clocks,
+``out_slice`` keeps its last value.
 
 Rounds and packets
 ------------------
@@ -362,9 +363,9 @@ has been loaded (section `Counter clear (release 1.2)`_).
    * - CMD_BUSY
      - A slot command is in progress
 
-RUNNING and STOPPED are copies that the pipe domain refreshes about every
-six ``fabric_clk`` cycles at the nominal clocks. Both are low while the engine opens its gates or
-drains.
+RUNNING and STOPPED travel in the counter copy, so the bound on the age of a
+counter read (section `Counters`_) holds for them too. Both are low while the
+engine opens its gates or drains.
 
 Slot commands
 ~~~~~~~~~~~~~
@@ -404,7 +405,8 @@ Counters
 
 The four counters count the passes given each disposition, modulo 2^32. They
 count in the pipe domain, which sends a copy to the registers about every
-six ``fabric_clk`` cycles. A pipe reset clears them.
+six ``fabric_clk`` cycles. At the nominal clocks a read returns a copy at most
+nine ``fabric_clk`` cycles old. A pipe reset clears them.
 
 Counter clear (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,11 +414,12 @@ Counter clear (release 1.2)
 In release 1.2 a write of operation 3 (CLEAR_COUNTERS) to ``SLOT_CMD`` sets
 ``CNT_PASS``, ``CNT_LOOPBACK``, ``CNT_ABSORB`` and ``CNT_RESULT`` to zero
 without a pipe reset, so that you can restart them for a new job while traffic
-flows. The slot and pass fields of the write are ignored, and the table, the
-configuration and every other register are left as they are. The write is
-answered like the other operations, OKAY after one wait state, and ERROR in two
-cycles while CMD_BUSY is set. Releases 1.0 and 1.1 answer operation 3 with
-ERROR and start nothing.
+flows. The slot and pass fields of the write are ignored. ``SLOT_CMD`` reads
+back the written word, as for every command, and the table, the configuration
+and the other registers are left as they are. The write is answered like the
+other operations, OKAY after one wait state, and ERROR in two cycles while
+CMD_BUSY is set. Releases 1.0 and 1.1 answer operation 3 with ERROR and start
+nothing.
 
 The counters are cleared at one ``pipe_clk`` edge, the clear edge, which lies
 after the write has completed and before CMD_BUSY falls. The clear edge is not
@@ -455,8 +458,8 @@ start from zero.
 At the nominal clocks (``fabric_clk`` 2 ns, ``pipe_clk`` 640 ps) a copy is
 taken about every six ``fabric_clk`` cycles, and CMD_BUSY stays set for at
 most 11 ``fabric_clk`` cycles after the edge that completes a CLEAR_COUNTERS
-write, counting the edges at which it is sampled high. The other operations
-take at most 7 by the same count.
+write, counting the edges at which a ``STATUS`` read would take it high. The
+other operations take at most 7 by the same count.
 
 The resets act on the operation as follows.
 
@@ -494,9 +497,11 @@ Enabling and disabling
 Setting ``CTRL.ENABLE`` opens the clock gates. About ten pipe cycles after the
 pipe domain receives the new value, ``in_hdr_ready`` rises. Clearing it drops
 ``in_hdr_ready`` at once, lets the passes already taken finish with their
-dispositions, and then closes the gates. While the engine is disabled it takes
-no passes, and you steer the pipe's traffic around it. The table, the
-counters, the configuration and slot commands stay live while it is disabled.
+dispositions, and then closes the gates. A change of ``CTRL.ENABLE`` that
+arrives while the engine opens or drains takes effect once that step has
+ended. While the engine is disabled it takes no passes, and you steer the
+pipe's traffic around it. The table, the counters, the configuration and slot
+commands stay live while it is disabled.
 
 AHB-Lite transfers
 ------------------
@@ -520,7 +525,8 @@ Only word transfers are served. Every transfer is answered as below.
    * - Write to a read-only register
      - OKAY, no wait state, nothing changes
    * - Read of a mapped register
-     - OKAY after one wait state
+     - OKAY after one wait state. The value is taken at the ``fabric_clk``
+       edge that ends the wait state
    * - Unmapped address, ``ahb_hsize`` other than word, or address not word
        aligned
      - ERROR, in two cycles
@@ -532,7 +538,8 @@ Only word transfers are served. Every transfer is answered as below.
        is in reset
      - Wait states until the register logic leaves reset, then as above
 
-``ahb_hrdata`` is zero except in the cycle that completes a read.
+``ahb_hrdata`` is zero except in the cycle that completes a read with an OKAY
+response.
 ``ahb_hresp`` is low except in the two cycles of an ERROR response.
 
 Crossings
@@ -555,7 +562,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. The two can be asserted alone or together, in any order.
+its own domain. The two can be asserted alone or together, in any order. At
+power-up, hold both resets asserted together for at least two cycles of the
+slower clock.
 
 .. list-table::
    :header-rows: 1
@@ -576,10 +585,12 @@ its own domain. The two can be asserted alone or together, in any order.
    * - ``fabric_rst_n`` alone
      - Keeps running on its last configuration. A request that it had already
        received completes. The table and counters are not touched
-     - Every register returns to zero, pending configuration is dropped, and
-       ``ahb_hreadyout`` is high from the first ``fabric_clk`` edge in reset.
-       A transfer that starts in the first cycles after the reset ends gets
-       wait states until the register logic is out of reset
+     - Every register returns to zero, and pending configuration is dropped.
+       ``SLOT_BITMAP`` and ``SLOT_PASS`` stay zero until a READ written after
+       the reset completes. ``ahb_hreadyout`` is high from the first
+       ``fabric_clk`` edge in reset. A transfer that starts in the first
+       cycles after the reset ends gets wait states until the register logic
+       is out of reset
    * - both
      - As for ``pipe_rst_n``. The configuration sent afterwards is all zero
      - As for ``fabric_rst_n``
