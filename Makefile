@@ -29,6 +29,30 @@ else ifneq ($(SPARE),)
 $(error SPARE is empty for the releases as released or 1 for release 1.3, not '$(SPARE)')
 endif
 
+# The reset and crossing repairs: REPAIR=1 builds release 1.3's function with the repairs of
+# eco/repair, the partition again as in release 1.3 and the top from synthesis, in build/repair
+# (the plan, section Reset and crossing repairs). The top's RTL is the copy that ECO 1's patches
+# and then the repair's make.
+REPAIR ?=
+ifeq ($(REPAIR),1)
+ifneq ($(GRADE)$(ECO)$(SPARE),)
+$(error REPAIR=1 builds on release 1.3's settings, so it takes no GRADE, ECO or SPARE)
+endif
+BUILD ?= build/repair
+CONFIG_SUFFIX := _repair
+LANE_CORE_ROWS ?= 380
+ENGINE_SPINE_WIDTH ?= 61.344
+SPARE_CELLS := 1
+LANE_CTS_CLUSTER ?= 25
+ENGINE_SYNTH_RTL := $(addprefix $(BUILD)/repair/rtl/,$(notdir $(sort $(wildcard rtl/*.v))))
+ENGINE_SYNTH_INCLUDES := $(addprefix $(BUILD)/repair/rtl/,$(notdir $(sort $(wildcard rtl/*.vh))))
+ENGINE_SYNTH_SOURCES := $(BUILD)/repair/sources.done
+XCHECK_FILES := $(BUILD)/repair/xcheck.f
+XCHECK_DESIGN := designs/ina_engine_repair.json
+else ifneq ($(REPAIR),)
+$(error REPAIR is empty for the releases as released or 1 for the repairs, not '$(REPAIR)')
+endif
+
 # Speed grade: without GRADE every target builds release 1.0 at 1.5625 GHz;
 # GRADE=1750 builds the 1.75 GHz grade in build/1750 with its own constraints
 # (the plan, section Speed grade 1.75 GHz)
@@ -106,6 +130,7 @@ include flow/grade.mk
 include flow/dropin.mk
 include flow/eco1.mk
 include flow/spares.mk
+include flow/repair.mk
 include model/model.mk
 
 .PHONY: all place test signoff clean
@@ -127,7 +152,7 @@ test:
 # top, or with SPARE=1 for release 1.3, also compared with 1.0. SIGNOFF_ARGS
 # passes options such as --record.
 signoff:
-	GRADE='$(GRADE)' ECO='$(ECO)' SPARE='$(SPARE)' SIGNOFF_ARGS='$(SIGNOFF_ARGS)' THREADS=$(THREADS) bash scripts/run_signoff.sh
+	GRADE='$(GRADE)' ECO='$(ECO)' SPARE='$(SPARE)' REPAIR='$(REPAIR)' SIGNOFF_ARGS='$(SIGNOFF_ARGS)' THREADS=$(THREADS) bash scripts/run_signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*
