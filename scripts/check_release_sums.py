@@ -31,9 +31,16 @@ def main():
     parser.add_argument('note', help='release note with the sums')
     parser.add_argument('build', help='build folder that holds the levels')
     parser.add_argument('--after', help='take the sums that follow the first line holding this text')
+    parser.add_argument('--only', help='take only the sums of names that start with this folder')
+    parser.add_argument('--map', help='FROM=TO: look for a name that starts with FROM under TO instead')
     arguments = parser.parse_args()
 
     sums = note_sums(arguments.note, arguments.after)
+    if arguments.only:
+        sums = [(expected, name) for expected, name in sums if name.startswith(arguments.only)]
+    if arguments.map:
+        old, new = arguments.map.split('=', 1)
+        sums = [(expected, new + name[len(old):] if name.startswith(old) else name) for expected, name in sums]
     if not sums:
         print(f'release sums: FAIL, no sums found in {arguments.note}')
         return 1
