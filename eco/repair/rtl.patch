@@ -1,6 +1,6 @@
 --- a/ina_cfg_receive.v
 +++ b/ina_cfg_receive.v
-@@ -8,12 +8,14 @@
+@@ -8,12 +8,20 @@
      input  wire [31:0]  cfg_data,
      output reg          cfg_ack,
      output reg          enable,
@@ -12,17 +12,25 @@
 -    wire    req_sync;
 -    wire    take;
 -    integer job;
++    // After a reset, wait this long before a request is taken, as the command receiver does. A
++    // request that the register side saw acknowledged before the reset is then low again, so the
++    // handshake starts in step and no payload is taken while it changes.
++    localparam [4:0] SETTLE_CYCLES = 5'd16;
++
 +    wire        req_sync;
 +    wire        take;
 +    reg  [15:0] loaded;
++    reg  [4:0]  settle_count;
 +    integer     job;
  
      ina_sync #(
          .WIDTH (1)
-@@ -24,23 +26,30 @@
+@@ -23,24 +31,34 @@
+         .q   (req_sync)
      );
  
-     assign take = req_sync & ~cfg_ack;
+-    assign take = req_sync & ~cfg_ack;
++    assign take = req_sync & ~cfg_ack & (settle_count == 5'd0);
 +    assign masks_missing = ~&loaded;
  
      // Load the copy and acknowledge
@@ -35,7 +43,10 @@
              enable <= 1'b0;
              masks <= 512'd0;
 +            loaded <= 16'd0;
++            settle_count <= SETTLE_CYCLES;
          end else begin
++            if (settle_count != 5'd0)
++                settle_count <= settle_count - 5'd1;
              if (take)
                  cfg_ack <= 1'b1;
              else if (!req_sync)
@@ -54,7 +65,14 @@
      end
 --- a/ina_cmd_receive.v
 +++ b/ina_cmd_receive.v
-@@ -21,8 +21,15 @@
+@@ -15,14 +15,22 @@
+     output reg  [6:0]  slot,
+     output reg  [7:0]  pass,
+     output reg         clear_toggle,
++    output reg         cmd_toggle,
+     input  wire [31:0] read_bitmap,
+     input  wire [7:0]  read_counter
+ );
  
      localparam [1:0] OP_CLEAR_COUNTERS = 2'd3;
  
@@ -72,7 +90,7 @@
  
      ina_sync #(
          .WIDTH (1)
-@@ -32,14 +39,17 @@
+@@ -32,14 +40,17 @@
          .q   (req_sync)
      );
  
@@ -91,6 +109,32 @@
              execute <= take;
              if (execute)
                  cmd_ack <= 1'b1;
+@@ -49,8 +60,7 @@
+     end
+ 
+     // Flip the clear toggle at each counter clear
+-    // It changes at the edge that raises cmd_ack, so the register side reads it as the
+-    // command's result, and each status copy carries it.
++    // Each status copy carries it, and the command returns its new value in cmd_toggle.
+     always @(posedge clk) begin
+         if (!rst_n)
+             clear_toggle <= 1'b0;
+@@ -68,11 +78,14 @@
+         end
+     end
+ 
+-    // Hold the entry read at execution
++    // Hold the entry read at execution, and the toggle after it
++    // Like the entry, the returned toggle has no reset, so a pipe reset cannot change it while the
++    // register side captures it.
+     always @(posedge clk) begin
+         if (execute) begin
+             cmd_bitmap <= read_bitmap;
+             cmd_counter <= read_counter;
++            cmd_toggle <= clear_toggle ^ (op == OP_CLEAR_COUNTERS);
+         end
+     end
+ 
 --- a/ina_regs.v
 +++ b/ina_regs.v
 @@ -26,7 +26,7 @@
@@ -167,16 +211,25 @@
  endmodule
 --- a/ina_spine.v
 +++ b/ina_spine.v
-@@ -57,7 +57,7 @@
+@@ -57,8 +57,9 @@
      wire [7:0]   cmd_counter;
  
      wire         stat_req;
 -    wire [131:0] stat_data;
 +    wire [132:0] stat_data;
      wire         clear_toggle;
++    wire         cmd_toggle;
      wire         stat_ack;
  
-@@ -96,16 +96,18 @@
+     // Register block and fabric ends
+@@ -90,22 +91,24 @@
+         .stat_req      (stat_req),
+         .stat_data     (stat_data),
+         .stat_ack      (stat_ack),
+-        .clear_toggle  (clear_toggle)
++        .clear_toggle  (cmd_toggle)
+     );
+ 
      // Configuration copy
      wire         enable;
      wire [511:0] masks;
@@ -203,7 +256,15 @@
      );
  
      // Slot commands
-@@ -262,18 +264,19 @@
+@@ -131,6 +134,7 @@
+         .slot         (execute_slot),
+         .pass         (execute_pass),
+         .clear_toggle (clear_toggle),
++        .cmd_toggle   (cmd_toggle),
+         .read_bitmap  (slot_bitmap),
+         .read_counter (slot_counter)
+     );
+@@ -262,18 +266,19 @@
  
      // Status snapshot
      ina_stat_send u_stat_send (
