@@ -26,3 +26,10 @@ SCAN_TOP_SIM = $(POPPY) sim -f $(SCAN_TOP_DIR)/scan_shift.f --top ina_scan_shift
 # Copies in flight at ECO 1's counter clear, on the patched RTL
 ECO1_COPY_SIM = $(POPPY) sim -f $(ECO1_COPY_FILES) -v $(SIM_CELL_MODELS) --top ina_eco1_copy_tb \
 	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
+
+# The repair's fault tests: the engine's testbench and the READ capture sweep, each on a source
+# list that names the RTL under test
+REPAIR_BENCH_SIM = $(POPPY) sim -f $(1) -v $(SIM_CELL_MODELS) --top ina_engine_tb \
+	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
+REPAIR_CAPTURE_SIM = $(POPPY) sim -f $(1) -v $(SIM_CELL_MODELS) --top ina_read_capture_tb \
+	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
