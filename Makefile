@@ -131,6 +131,7 @@ include flow/dropin.mk
 include flow/eco1.mk
 include flow/spares.mk
 include flow/repair.mk
+include flow/repair_tests.mk
 include model/model.mk
 
 .PHONY: all place test signoff clean

@@ -74,7 +74,9 @@
       "+test=enable",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model"
+      "+test=model",
+      "+test=reset_config",
+      "+test=reset_ready"
     ]
   },
   "spec": "doc/interface.rst",
