@@ -306,6 +306,8 @@ for {set round 1} {$round <= $::env(MATCH_ROUNDS)} {incr round} {
     }
 
     # Legalize the changed cells with every other cell locked, and route their nets again
+    # A fixed cell, such as the H-tree's root by the clock pin, is freed for this, since a larger
+    # size can overlap its neighbour where it stands.
     if {[llength $changed]} {
         set locked {}
         foreach inst [$block getInsts] {
@@ -314,9 +316,20 @@ for {set round 1} {$round <= $::env(MATCH_ROUNDS)} {incr round} {
                 lappend locked $inst
             }
         }
+        set freed {}
+        foreach inst $changed {
+            set status [$inst getPlacementStatus]
+            if {$status ne "PLACED"} {
+                $inst setPlacementStatus PLACED
+                lappend freed $inst $status
+            }
+        }
         detailed_placement
         foreach inst $locked {
             $inst setPlacementStatus PLACED
+        }
+        foreach {inst status} $freed {
+            $inst setPlacementStatus $status
         }
         foreach inst $changed {
             foreach iterm [$inst getITerms] {
