@@ -390,11 +390,12 @@ passes already taken return their dispositions, and the gates close eight
 cycles later, which ``STATUS.STOPPED`` shows. Steer the pipe's traffic around
 the engine while it is disabled. The table, the counters, the configuration
 and slot commands stay live. After a ``pipe_rst_n`` alone, the register side
-sends the whole configuration again and the engine runs again if
-``CTRL.ENABLE`` is set. After a ``fabric_rst_n`` alone, the pipe domain keeps
-running on the configuration that it last received until you write the
-registers again. The interface specification, section Resets, gives every
-case.
+sends the whole configuration again, and the engine runs again if
+``CTRL.ENABLE`` is set once every job mask is back, about 350 ``pipe_clk``
+cycles after the reset ends at the nominal clocks. After a ``fabric_rst_n``
+alone, the pipe domain keeps running on the configuration that it last
+received until you write the registers again. The interface specification,
+section Resets, gives every case.
 
 Power
 -----

@@ -11,9 +11,8 @@ packet. Software configures the engine through a 32-bit AHB-Lite slave on
 
 This document gives everything that can be seen at the ports and registers.
 The plan (:doc:`plan`) gives the pipeline, floorplan and clocking behind it.
-It describes release 1.0 and its 1.75 GHz grade (release 1.1), which behave
-alike at the ports, and marks what release 1.2 changes: the counter clear of
-section `Counter clear (release 1.2)`_.
+It describes release 1.4. Releases 1.0 and 1.1 (the 1.75 GHz grade) lack the
+counter clear of section `Counter clear (release 1.2)`_.
 
 Ports
 -----
@@ -176,9 +175,10 @@ and ``in_hdr_ready`` are both high before that edge. That edge also samples
 ``in_slice``. A pass offered while ``in_hdr_ready`` is low is not taken, and no
 disposition is returned for it.
 
-``in_hdr_ready`` is low while the pipe domain is in reset and until its
-configuration has been sent again and its clock gates have opened, while the engine is disabled, and while it drains after
-``CTRL.ENABLE`` is cleared.
+``in_hdr_ready`` falls as ``pipe_rst_n`` is asserted, so no edge in reset
+takes a pass. After the reset it stays low until every job mask has been sent
+again and the clock gates have opened. It is also low while the engine is
+disabled, and while it drains after ``CTRL.ENABLE`` is cleared.
 
 Dispositions
 ------------
@@ -398,7 +398,8 @@ A write to ``SLOT_CMD`` starts a command in the pipe domain.
 domain and the result has returned, about six ``fabric_clk`` cycles. A write to
 ``SLOT_CMD`` while ``CMD_BUSY`` is set gets an ERROR response and is ignored.
 Commands execute whether the engine is enabled or not. A command that is
-pending while the pipe domain is in reset executes once that reset has ended.
+pending while the pipe domain is in reset executes 16 ``pipe_clk`` cycles after
+that reset has ended.
 
 Counters
 ~~~~~~~~
@@ -549,9 +550,10 @@ Crossings
 keeps its own copy of each, loaded only when a transfer arrives from the
 register side. The pipe domain reads its copy. A write to one of them marks it
 as pending, and the register side sends the pending values one at a time over
-a request and acknowledge handshake, the job masks before ``CTRL``, so that
-after a pipe reset the engine is enabled only once its masks are back. A value written again while it is pending
-is sent once, with its newest contents.
+a request and acknowledge handshake, the job masks before ``CTRL``. After a
+pipe reset the pipe domain takes ``CTRL`` only once every job mask has arrived
+again, so the engine is never enabled while a mask is missing. A value written
+again while it is pending is sent once, with its newest contents.
 
 Slot commands and their results use a second handshake, and the counters and
 the RUNNING and STOPPED bits return over a third. Every handshake rests with
@@ -576,10 +578,10 @@ slower clock.
    * - ``pipe_rst_n`` alone
      - Table cleared (every bitmap and counter zero), passes in flight dropped
        with no disposition, counters cleared, configuration copy cleared,
-       ``in_hdr_ready`` low. Clock gates are held open while the reset lasts.
-       After it ends, the register side sends the whole configuration again,
-       a pending slot command executes, and the engine runs again if
-       ``CTRL.ENABLE`` is set
+       ``in_hdr_ready`` low from the assertion. Clock gates are held open
+       while the reset lasts. After it ends, the register side sends the
+       whole configuration again, a pending slot command executes, and the
+       engine runs again once every mask is back if ``CTRL.ENABLE`` is set
      - Registers keep their values. AHB transfers go on, and slot commands
        wait for the pipe domain
    * - ``fabric_rst_n`` alone
@@ -601,7 +603,10 @@ the reset. If the register side is reset first, the pipe side either takes the
 value it was already sampling or nothing, because the data register of the
 request is never reset. After a reset of the register side alone, the pipe
 domain keeps the configuration that it last received until you write the
-registers again.
+registers again. If that reset falls while the register side sends the
+configuration again after a pipe reset, the register side sends the whole
+configuration once more after its own reset, with the values it then holds, so
+the engine starts once you write the job masks and ``CTRL`` again.
 
 Where requests meet
 -------------------
@@ -638,6 +643,15 @@ Where requests meet
      - ERROR, and the busy command completes unchanged. In release 1.2 this
        includes the wait of CLEAR_COUNTERS for its copy, after the command
        has executed in the pipe domain
+   * - ``pipe_rst_n`` against a slot command that the pipe domain has just
+       executed
+     - If the register side had seen the command's completion, it keeps the
+       result from before the reset. Otherwise the command executes again
+       after the reset. ``SLOT_BITMAP`` and ``SLOT_PASS`` hold one entry,
+       never a mix of the two
+   * - ``pipe_rst_n`` against a ``CTRL`` or ``JOB_MASK`` value in flight
+     - The value is taken after the reset or sent again with the rest of the
+       configuration. ``CTRL.ENABLE`` takes effect only once every mask is back
    * - CLEAR_COUNTERS against a pass counted at the same pipe edge (release
        1.2)
      - The clear wins, and that pass is not counted

@@ -227,10 +227,16 @@ the enable only while the pipeline is drained:
        registers and the gate's latch need, goes to RUN
    * - RUN
      - ``in_hdr_ready`` high. When the enable copy clears, ``in_hdr_ready``
-       falls at the next edge and the state goes to DRAINING
+       falls at the next edge and the state goes to DRAINING. If the copy
+       cleared during OPENING, the state spends one cycle here with
+       ``in_hdr_ready`` low
    * - DRAINING
      - Waits 8 cycles, more than the five that the last pass needs to leave,
        then closes the gates
+
+RUNNING in the STAT copy is the ``in_hdr_ready`` register itself, not the
+state, so it is never high while ``in_hdr_ready`` is low. STOPPED is the OFF
+state.
 
 The enable register beside each gate is clocked from the ungated branch, ahead
 of the partition's own tree, so its clock arrives about 160 ps before the
@@ -245,10 +251,13 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. Only the synchronizer flops have an
-asynchronous reset. Every other register that needs a reset takes the
-synchronized reset synchronously, so it can be a scan flop, and data registers
-have none. ``scan_mode`` holds both synchronizers released.
+synchronizer in its own domain. Only the synchronizer flops and the
+``in_hdr_ready`` register have an asynchronous reset. ``in_hdr_ready`` takes
+the synchronized pipe reset asynchronously, so it falls as ``pipe_rst_n`` is
+asserted and no ``pipe_clk`` edge in reset hands a pass over. It has no scan
+twin and stays off the chains. Every other register that needs a reset takes
+the synchronized reset synchronously, so it can be a scan flop, and data
+registers have none. ``scan_mode`` holds both synchronizers released.
 
 The AHB front end captures the address phase in registers without reset,
 whenever ``ahb_hready`` is high. A transfer that a master starts in the first
@@ -278,7 +287,8 @@ Three four-phase handshakes cross between the domains.
      - Slot command, and the entry read by a READ
    * - STAT
      - pipe to fabric
-     - Counters, RUNNING, STOPPED and a flag set by a pipe reset
+     - Counters, RUNNING, STOPPED, the counter clear toggle, a flag set by a
+       pipe reset, and a flag raised while job masks are missing
 
 Every request and acknowledge passes through a two-flop synchronizer without
 reset, so after a reset of either side the synchronized level is the true one.
@@ -299,7 +309,15 @@ while the handshake rests. These rules settle every one-sided reset:
      - Its acknowledge falls. If the sender had not yet seen it, the request
        is taken a second time, which repeats a configuration load or a slot
        command after the pipe reset. If the sender had seen it, the handshake
-       rests
+       rests. The CFG and CMD receivers take no request for 16 ``pipe_clk``
+       cycles after their reset (10.2 ns), longer than a sender needs to act
+       on the acknowledge from before the reset and drop its request (two
+       ``fabric_clk`` synchronizer stages and one cycle, then two
+       ``pipe_clk`` stages, 7.3 ns at the nominal clocks). A sender that saw
+       the acknowledge therefore captures a result that does not change, and
+       the next request starts in step. The returned entry and counter clear
+       toggle are held in registers without reset. The STAT sender waits as
+       long before its first copy, for the same reason
    * - Sender reset while its request is high
      - The request falls. The receiver takes the request with its unchanged
        data or does not see it at all. No reset value is ever loaded, because
@@ -308,12 +326,19 @@ while the handshake rests. These rules settle every one-sided reset:
      - The sender starts no new request until the synchronized acknowledge is
        low, so the data cannot change under the receiver
 
-The pipe copy of the configuration is cleared by a pipe reset, but the register
-side sends it again: the STAT snapshot carries a flag that every pipe reset
-sets, and the register side marks every configuration item as pending when it
-receives a snapshot with that flag. A second pipe reset during that resend sets
-the flag again. Items are sent again whenever they are pending, so the pipe
-domain always ends with the register values.
+The pipe copy of the configuration is cleared by a pipe reset, and the register
+side sends it again. The STAT copy carries a flag that every pipe reset sets,
+and the register side marks every configuration item as pending when it takes
+a copy with that flag, so a second pipe reset during a resend starts it again.
+Items that the register side sent before it learned of the reset can still
+arrive after it, a ``CTRL`` among them. The pipe domain therefore takes
+``CTRL`` only once every job mask has been loaded since its reset, and until
+then each STAT copy reports the masks as missing. On such a copy the register
+side marks every item pending if it has asked for no resend since its own
+reset, so a fabric reset that drops a resend leads to a new one, with the
+values the registers hold after it, while a resend in progress runs to its end.
+Items are sent again whenever they are pending, so the pipe domain always ends
+with the register values.
 
 Sizing
 ------
@@ -1150,3 +1175,27 @@ so that the root's trim can reach 1.0's insertion. ``make check-clocks
 SPARE=1`` then compares the routed top's port registers and means with 1.0's
 check. A port register that only one design has, such as those of ECO 1's
 command wait, is judged against 1.0's registers of the same port and clock.
+
+Reset and crossing repairs (release 1.4)
+----------------------------------------
+
+Release 1.4 is release 1.3 with four repairs in the spine, laid out once. The
+configuration receiver takes ``CTRL`` only once every job mask is back after
+a pipe reset, and the register side sends the configuration again where a
+fabric reset dropped a resend (section `Crossings`_). ``in_hdr_ready`` falls
+as the pipe reset asserts (section `Resets`_). RUNNING follows
+``in_hdr_ready`` (section `Clocks and gating`_). The command receiver waits
+16 cycles after its reset before it takes a request and returns the counter
+clear toggle in a register without reset, and the configuration receiver
+waits as long (section `Crossings`_). The partition is not touched.
+
+``make`` with ``REPAIR=1`` builds it in ``build/repair``. The repairs are
+patches (``eco/repair``) on the copy of the RTL, bench and model that ECO 1's
+patches make, written to ``build/repair/repair``. The partition is built
+again with release 1.3's settings and must equal 1.3's layout byte for byte
+(``make check-release-sums REPAIR=1``). The top is built from synthesis with
+1.3's settings: 1.0's outline, die and pins, spare clusters, and the arrival
+match to 1.0's clocks. Its sign-off configuration is ``ina_engine_repair``,
+with ``ina_lane_repair`` for the partition in the same build folder.
+``make repair-faults REPAIR=1`` runs each fault's test on 1.3's function,
+where it must fail, and on the repaired RTL, where it must pass.
