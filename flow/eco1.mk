@@ -178,12 +178,14 @@ eco1-liberty-compare: $(ECO1)/views/ina_engine.lef
 	@python3 scripts/compare_liberty_grades.py $(ENGINE)/views $(ECO1)/views \
 		--cell ina_engine --corners ss tt ff --report $(ECO1)/liberty_compare/table.txt
 
-# Releases 1.0, 1.1 and 1.2 as released: their layouts against the sums of their release notes, and
-# with REPAIR=1 release 1.3's partition, built again in build/repair
+# Releases 1.0 to 1.3 as released: their layouts against the sums of their release notes, and with
+# REPAIR=1 release 1.3's partition, built again in build/repair
 .PHONY: check-release-sums check-release-sums-selftest
 check-release-sums:
 ifeq ($(REPAIR),1)
 	@python3 scripts/check_release_sums.py runs/release-1.3.rst build --only spare/ina_lane/ --map spare/=repair/
+else ifeq ($(SPARE),1)
+	@python3 scripts/check_release_sums.py runs/release-1.3.rst build --only spare/
 else ifeq ($(ECO),1)
 	@python3 scripts/check_release_sums.py runs/release-1.2.rst $(BUILD)
 else ifeq ($(GRADE),)

@@ -92,27 +92,22 @@ group_function() {
     done
 }
 
-# Release 1.0 and ECO 1 through make
+# Release 1.0 through make, and the copy sweep of ECO 1's counter clear on its patched RTL
+# ECO 1's layout stages on 1.0's routed top (flow/eco1) are no longer run here, since release 1.4
+# builds the counter clear from synthesis.
 group_release() {
     step lane-flow make lane-final lane-views sram-power-view THREADS="$THREADS"
     step top-flow make top-route THREADS="$THREADS"
-
-    # ECO 1 on release 1.0's routed top, through detailed routing
-    step eco1-flow make eco1-route THREADS="$THREADS"
-
     step top-views make top-views THREADS="$THREADS"
     step lane-equiv make lane-equiv THREADS="$THREADS"
     step top-equiv make top-equiv THREADS="$THREADS"
     step floorplan make check-floorplan
 
-    # ECO 1's equivalence with the patched RTL, and its copy sweep
-    step eco1-equiv make eco1-equiv THREADS="$THREADS"
     step eco1-copy-coverage make eco1-copy-coverage THREADS="$THREADS"
     step eco1-copy-coverage-selftest make eco1-copy-coverage-selftest THREADS="$THREADS"
 
-    # Releases 1.0 and 1.2 rebuild byte for byte, whatever ECO 1 and release 1.3 add
+    # Release 1.0 rebuilds byte for byte, whatever the later releases add
     step release-sums make top-gds check-release-sums THREADS="$THREADS"
-    step release-sums-eco1 make eco1-final check-release-sums ECO=1 THREADS="$THREADS"
     step release-sums-selftest make check-release-sums-selftest
 }
 
@@ -135,18 +130,6 @@ group_release_checks() {
     step scan make check-scan
     step dropin-selftest make check-dropin-selftest
     step clocks-selftest make check-clocks-selftest
-
-    # The floorplan check on a damaged copy of ECO 1's routed top
-    after release eco1-flow
-    step floorplan-selftest make check-floorplan-selftest
-}
-
-# ECO 1's other checks, on its routed top: router violations and slack, and the frozen check
-# against 1.0's routed top
-group_eco1_checks() {
-    after release eco1-flow
-    step eco1-routed python3 scripts/check_routed.py ina_engine_eco1 build/eco1/reports
-    signoff_step ina_engine_eco1-frozen run signoff/ina_engine_eco1.toml --only frozen --out "$out/ina_engine_eco1-frozen"
 }
 
 # The 1.75 GHz grade through make, built and checked as release 1.0
@@ -195,6 +178,9 @@ group_spare() {
     step lane-equiv-spare make lane-equiv SPARE=1 THREADS="$THREADS"
     step top-equiv-spare make top-equiv SPARE=1 THREADS="$THREADS"
     step floorplan-spare make check-floorplan SPARE=1
+
+    # Release 1.3 rebuilds byte for byte
+    step release-sums-spare make top-gds check-release-sums SPARE=1 THREADS="$THREADS"
 }
 
 # Release 1.3's other checks: the spares, router violations and slack, the frozen pins and outline
@@ -230,11 +216,58 @@ group_function_spare() {
     done
 }
 
-# ECO 1's patched copies, for release 1.2 and 1.3, which the function runs read and the makes walk
+# Release 1.4's levels through make, in build/repair: release 1.3's partition built again, which
+# must equal 1.3's as released, and the repaired top, with each fault's test on both functions
+group_repair() {
+    step repair-faults make repair-faults REPAIR=1 THREADS="$THREADS"
+    after release lane-flow
+    step lane-flow-repair make lane-final lane-views sram-power-view REPAIR=1 THREADS="$THREADS"
+    step partition-sums-repair make check-release-sums REPAIR=1
+    after release top-flow
+    step top-flow-repair make top-route REPAIR=1 THREADS="$THREADS"
+    step top-views-repair make top-views REPAIR=1 THREADS="$THREADS"
+    step top-equiv-repair make top-equiv REPAIR=1 THREADS="$THREADS"
+    step floorplan-repair make check-floorplan REPAIR=1
+}
+
+# Release 1.4's other checks, as release 1.3's on the top
+group_repair_checks() {
+    after repair top-flow-repair
+    step spares-repair make check-spares REPAIR=1
+    step power-sources-repair python3 scripts/power_sources.py build/repair/ina_engine/6_final.def \
+        build/repair/ina_lane/views/ina_lane.lef --lane-config signoff/ina_lane_repair.toml \
+        --engine-config signoff/ina_engine_repair.toml --check
+    step top-routed-repair python3 scripts/check_routed.py ina_engine build/repair/ina_engine/reports
+    signoff_step ina_engine_repair-frozen run signoff/ina_engine_repair.toml --only frozen --out "$out/ina_engine_repair-frozen"
+    signoff_step ina_engine_repair-early run signoff/ina_engine_repair.toml --early build/repair/ina_engine/5_1_stitch.def --out "$out/ina_engine_repair-early"
+    step targets-repair make check-targets REPAIR=1
+    step scan-repair make check-scan REPAIR=1
+
+    # The floorplan check on a damaged copy of the repaired routed top
+    step floorplan-selftest make check-floorplan-selftest REPAIR=1 FLOORPLAN_SELFTEST_DEF=build/repair/ina_engine/6_final.def
+
+    # Clock arrivals and pins against release 1.0's, whose clock check and views must be done
+    after release_checks clocks
+    step clocks-repair make check-clocks REPAIR=1
+    after release top-views
+    after repair top-views-repair
+    step dropin-repair make check-dropin REPAIR=1
+}
+
+# Sign-off function runs of release 1.4, which read the repaired copies in build/repair/repair
+group_function_repair() {
+    for level in ina_lane_repair ina_engine_repair; do
+        signoff_step "$level-function" run "signoff/$level.toml" --only "$SIGNOFF_FUNCTION" --out "$out/$level-function"
+    done
+}
+
+# ECO 1's patched copies, for release 1.2 and 1.3, and the repaired copies of release 1.4, which
+# the function runs read and the makes walk
 step eco1-sources make eco1-sources
 step eco1-sources-spare make eco1-sources SPARE=1
+step repair-sources make repair-sources REPAIR=1
 
-for name in function function_spare release release_checks eco1_checks grade grade_checks spare spare_checks; do
+for name in function function_spare function_repair release release_checks grade grade_checks spare spare_checks repair repair_checks; do
     start_group "$name"
 done
 wait

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 grade=${GRADE:-}
 eco=${ECO:-}
 spare=${SPARE:-}
+repair=${REPAIR:-}
 suffix=${grade:+_$grade}
 build=build${grade:+/$grade}
 if [ -n "$eco" ]; then
@@ -15,6 +16,10 @@ fi
 if [ -n "$spare" ]; then
     suffix=_spare
     build=build/spare
+fi
+if [ -n "$repair" ]; then
+    suffix=_repair
+    build=build/repair
 fi
 out=$build/signoff_steps
 rm -rf "$out"
@@ -56,18 +61,20 @@ whole_run() {
 # Run a make target of release 1.0's build, which a grade and release 1.3 are compared with and
 # ECO 1 starts from, one at a time
 reference() {
-    flock build/.reference.lock make "$@" GRADE= ECO= SPARE=
+    flock build/.reference.lock make "$@" GRADE= ECO= SPARE= REPAIR=
 }
 
 # Layouts of both levels, the partition first, and the views that sign-off reads
 mkdir -p build
-if [ -n "$spare" ]; then
+if [ -n "$spare" ] || [ -n "$repair" ]; then
+    variant=SPARE=1
+    [ -n "$repair" ] && variant=REPAIR=1
     # Release 1.0 first, whose layouts the spare levels' clocks are matched to and compared with
     step reference-lane reference lane-final lane-views sram-power-view THREADS="$THREADS"
     step reference-top reference top-route top-gds top-views THREADS="$THREADS"
     step reference-clocks reference check-clocks
-    step lane-flow make lane-final lane-views sram-power-view SPARE=1 THREADS="$THREADS"
-    step top-flow make top-route top-gds top-views SPARE=1 THREADS="$THREADS"
+    step lane-flow make lane-final lane-views sram-power-view $variant THREADS="$THREADS"
+    step top-flow make top-route top-gds top-views $variant THREADS="$THREADS"
 elif [ -n "$grade" ]; then
     step lane-flow make lane-final lane-views sram-power-view GRADE="$grade" THREADS="$THREADS"
     step top-flow make top-route top-gds top-views GRADE="$grade" THREADS="$THREADS"
@@ -98,23 +105,32 @@ fi
 if [ -n "$spare" ]; then
     make --no-print-directory build/spare/eco1/xcheck.f SPARE=1 > /dev/null
 fi
-step floorplan make check-floorplan GRADE="$grade" ECO="$eco" SPARE="$spare"
-step targets make check-targets GRADE="$grade" ECO="$eco" SPARE="$spare"
-step xcheck make check-x GRADE="$grade" ECO="$eco" SPARE="$spare" THREADS="$THREADS"
-step scan make check-scan GRADE="$grade" ECO="$eco" SPARE="$spare" THREADS="$THREADS"
-step flat-timing make flat-timing GRADE="$grade" ECO="$eco" SPARE="$spare"
+if [ -n "$repair" ]; then
+    make --no-print-directory build/repair/repair/xcheck.f REPAIR=1 > /dev/null
+fi
+modes=(GRADE="$grade" ECO="$eco" SPARE="$spare" REPAIR="$repair")
+step floorplan make check-floorplan "${modes[@]}"
+step targets make check-targets "${modes[@]}"
+step xcheck make check-x "${modes[@]}" THREADS="$THREADS"
+step scan make check-scan "${modes[@]}" THREADS="$THREADS"
+step flat-timing make flat-timing "${modes[@]}"
 # The partition's timing model of each corner against flat timing of the routed partition
-step lane-liberty make check-liberty LIBERTY_DESIGN=ina_lane GRADE="$grade" ECO="$eco" SPARE="$spare" \
+step lane-liberty make check-liberty LIBERTY_DESIGN=ina_lane "${modes[@]}" \
     LIBERTY_CHECK="$build/liberty_check_lane"
-step idle-power make check-power-idle GRADE="$grade" ECO="$eco" SPARE="$spare" THREADS="$THREADS"
-if [ -n "$spare" ]; then
-    step clocks make check-clocks SPARE=1
-    step spares make check-spares SPARE=1
-    step spare-pictures make spare-pictures SPARE=1
-    step dropin make check-dropin SPARE=1
-    step liberty-compare make compare-liberty-grades SPARE=1
-    step liberty make check-liberty SPARE=1
-    step equiv make lane-equiv top-equiv SPARE=1 THREADS="$THREADS"
+step idle-power make check-power-idle "${modes[@]}" THREADS="$THREADS"
+if [ -n "$spare" ] || [ -n "$repair" ]; then
+    step clocks make check-clocks $variant
+    step spares make check-spares $variant
+    step spare-pictures make spare-pictures $variant
+    step dropin make check-dropin $variant
+    step liberty-compare make compare-liberty-grades $variant
+    step liberty make check-liberty $variant
+    step equiv make lane-equiv top-equiv $variant THREADS="$THREADS"
+    if [ -n "$repair" ]; then
+        # The partition as released in 1.3, and each fault's test on both functions
+        step partition-sums make check-release-sums REPAIR=1
+        step repair-faults make repair-faults REPAIR=1 THREADS="$THREADS"
+    fi
     step release-sums reference top-gds check-release-sums THREADS="$THREADS"
 elif [ -n "$eco" ]; then
     step clocks make check-clocks ECO="$eco"
