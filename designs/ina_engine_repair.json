@@ -74,9 +74,7 @@
       "+test=enable",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model",
-      "+test=reset_config",
-      "+test=reset_ready"
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,5 @@
---- a/ina_engine_tb.sv
-+++ b/ina_engine_tb.sv
+--- tba/ina_engine_tb.sv
++++ tbb/ina_engine_tb.sv
 @@ -8,7 +8,11 @@
    import ina_scoreboard_pkg::*;
    import ina_stimulus_pkg::*;
@@ -436,7 +436,20 @@
  
      start_up();
      case (test_name)
-@@ -3850,6 +4187,10 @@
+@@ -3830,9 +4167,12 @@
+         test_clear_traffic();
+         test_clear_read();
+       end
++      // and each run of a test that release 1.4 touches also runs its fault tests
+       "reset_pipe": begin
+         test_reset_pipe();
+         test_clear_reset_pipe();
++        test_reset_config();
++        test_reset_ready();
+       end
+       "reset_fabric": begin
+         test_reset_fabric();
+@@ -3850,6 +4190,10 @@
        "clear_sweep":        test_clear_sweep();
        "clear_reset_fabric": test_clear_reset_fabric();
        "clear_reset_pipe":   test_clear_reset_pipe();
