@@ -48,3 +48,6 @@ spare-route-1,2026-12-23,ina_engine,GDS,13.9,0.0,7.5,,0,7858.3,"release 1.3 both
 spare-signoff-1,2026-12-23,ina_engine,sign-off,17.5,,7.9,,0,7858.3,"ina_lane_spare whole with --record: SIGNOFF PASS, 28 passed; ina_engine_spare --record on every check but the four audit checks: 26 passed, frozen, equiv, rtl, levels and goals among them, 433.2 mW, drop 1.39%; project checks on 1.3 pass but the clock comparison with 1.0 (open)"
 release-1.3,2026-12-23,ina_engine,sign-off,17.5,,7.9,,0,7858.3,"make signoff SPARE=1 SIGNOFF_ARGS=--release from a clean clone of 4a9408d: 21 of 21 steps, 96 min; 1.3's layouts as in spare-route-1, 1.0 rebuilt byte for byte, and 1.1 and 1.2 in the same clone after it; ina_lane_spare SIGNOFF PASS; ina_engine_spare FAIL on the four audit checks alone (26 passed); handoff SPARE=1 20 files"
 audit-retry-1,2026-12-23,ina_engine,sign-off,,,,,,,"clocks, sdc, constrained and exceptions run again with signoff 1.6d on the four tops (ina_engine, _1750, _eco1, _spare): each timed out at 60 minutes again, after 2,569 to 2,798 ports in func and 2,664 to 2,836 in shift of 8,357, none reaching the pass after the exceptions"
+repair-route-1,2026-12-24,ina_engine,ECO,14.1,0.0,5.3,0,0,7926.0,"release 1.4's top from synthesis of the repaired RTL with 1.3's settings; partition equal to 1.3's sums; flat 64 of 64; the arrival match's first run overlapped the H-tree root with a neighbour (fixed cell not legalized), fixed in match_arrivals.tcl; drop-in clock rule open (115 of 122 spine pipe_clk port registers up to +14.4 ps at SS)"
+repair-faults-1,2026-12-24,ina_engine,function,,,,,,,"make repair-faults REPAIR=1: 12 of 12 runs with their required verdict, each fault's test failing on 1.3's function and passing on the repaired RTL"
+repair-signoff-1,2026-12-24,ina_engine,sign-off,6.7,,5.9,,0,7926.0,"ina_lane_repair whole with --record: SIGNOFF PASS, 28 passed; ina_engine_repair --record on every check but the four audit checks: 26 passed, frozen, equiv, rtl, levels and goals among them, 433.3 mW, drop 1.42%"

@@ -35,6 +35,18 @@ ina_engine_eco1,power_mw,430.518
 ina_engine_eco1,setup_slack_ns,0.015711
 ina_engine_eco1,synth_cells,29986
 ina_engine_eco1,wire_length_um,440462
+ina_engine_repair,bench_latency_cycles,5
+ina_engine_repair,bench_throughput_gbps,6400
+ina_engine_repair,cell_area_um2,7926.02
+ina_engine_repair,core_area_um2,91212.5
+ina_engine_repair,die_area_um2,91609.1
+ina_engine_repair,hold_slack_ns,0.005932
+ina_engine_repair,outline_aspect,5.88745
+ina_engine_repair,period_ns,0.64
+ina_engine_repair,power_mw,433.286
+ina_engine_repair,setup_slack_ns,0.006721
+ina_engine_repair,synth_cells,30185
+ina_engine_repair,wire_length_um,428231
 ina_engine_spare,bench_latency_cycles,5
 ina_engine_spare,bench_throughput_gbps,6400
 ina_engine_spare,cell_area_um2,7858.28
@@ -75,6 +87,20 @@ ina_lane_1750,setup_slack_ns,0.014191
 ina_lane_1750,synth_cells,16952
 ina_lane_1750,timed_endpoints,22520
 ina_lane_1750,wire_length_um,140202
+ina_lane_repair,bench_latency_cycles,5
+ina_lane_repair,bench_throughput_gbps,6400
+ina_lane_repair,cell_area_um2,3103.44
+ina_lane_repair,core_area_um2,7978.18
+ina_lane_repair,die_area_um2,8020.17
+ina_lane_repair,excepted_endpoints,0
+ina_lane_repair,exceptions,2
+ina_lane_repair,hold_slack_ns,0.00965
+ina_lane_repair,period_ns,0.64
+ina_lane_repair,power_mw,49.0963
+ina_lane_repair,setup_slack_ns,0.010271
+ina_lane_repair,synth_cells,15950
+ina_lane_repair,timed_endpoints,22584
+ina_lane_repair,wire_length_um,137853
 ina_lane_spare,bench_latency_cycles,5
 ina_lane_spare,bench_throughput_gbps,6400
 ina_lane_spare,cell_area_um2,3103.44
