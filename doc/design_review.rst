@@ -9,7 +9,8 @@ Rows R1 to R13 come from the first review of the plan, rows S1 to S5 from a
 second one, rows V1 to V6 from a review of the reshaped outline and the
 rebuilt supply grid, rows G1 to G7 from a review of the 1.75 GHz speed
 grade, rows E1 to E5 from a review of ECO 1, the counter clear of release
-1.2, and rows B1 to B6 from a review of the spare cells of release 1.3.
+1.2, rows B1 to B6 from a review of the spare cells of release 1.3, and rows
+F1 to F4 from working the reset cases through the repairs of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +403,41 @@ grade, rows E1 to E5 from a review of ECO 1, the counter clear of release
        routed level
      - ``make spare-pictures SPARE=1``, which fails unless it draws as many
        boxes as the table has clusters (``runs/pictures``)
+   * - F1
+     - Taking ``CTRL`` only once every mask is back after a pipe reset leaves
+       the engine unable to start if a fabric reset drops the resend midway,
+       since the register side forgets what was pending
+     - serious
+     - Each STAT copy reports the masks as missing, and the register side
+       asks for the whole configuration on such a copy where it has asked for
+       none since its own reset
+     - ``+test=reset_config`` (a fabric reset alone or both resets 20 to
+       220 ns into the resend), repair-faults-1
+   * - F2
+     - The counter clear toggle that the register side captures at a
+       command's completion is cleared by the pipe reset itself, so it can
+       change inside the capture window even with the receiver's wait
+     - serious
+     - The command returns the toggle in a result register without reset,
+       loaded at execution with the entry
+     - The CLEAR_COUNTERS sweep of ``tests/read_capture_tb.sv``
+       (``clear_capture``), repair-faults-1
+   * - F3
+     - The configuration receiver takes the request still high after its
+       reset at once, as the command receiver did, so a pipe reset that meets
+       ``cfg_ack`` high leaves the handshake a phase out for the rest of the
+       resend
+     - moderate
+     - The configuration receiver waits 16 ``pipe_clk`` cycles after its
+       reset, as the command receiver does
+     - Reasoned only: a timed check of the payload against the pipe's takes
+       found no change inside its window on 1.3 or on the repair, and was not
+       kept (repair-faults-1)
+   * - F4
+     - The arrival match can size a fixed cell, such as the H-tree's root by
+       the clock pin, which its legalization leaves where it stands
+     - serious
+     - The stage places a changed fixed cell for its legalization and fixes
+       it again afterwards
+     - The routed top of release 1.4 with 0 router violations
+       (repair-route-1)

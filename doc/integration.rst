@@ -733,6 +733,47 @@ The largest differences lie on the AHB-Lite slave, which ECO 1 rebuilt and
 whose clock moved, and on ``scan_en``, whose buffer tree was built again.
 Every functional port meets its budget in the level's own sign-off.
 
+Release 1.4 (reset and crossing repairs)
+----------------------------------------
+
+Release 1.4 is release 1.3 with four repairs in the spine (the plan, section
+Reset and crossing repairs (release 1.4)). Software and the pipe see these
+changes, each stated in the interface specification: ``in_hdr_ready`` falls
+as ``pipe_rst_n`` is asserted; after a pipe reset the engine takes passes
+again only once every job mask is back, about 350 ``pipe_clk`` cycles after
+the reset ends; RUNNING is never read as 1 while ``in_hdr_ready`` is low; and
+a slot command that waits for a reset executes 16 ``pipe_clk`` cycles after
+it. Releases 1.0 to 1.3 lack all four.
+
+The partition is release 1.3's, byte for byte (``make check-release-sums
+REPAIR=1``), and the top is built again from synthesis in 1.0's outline:
+``make check-dropin REPAIR=1`` finds the die and all 8,357 pins of the top's
+abstract and every pin of the partition's abstract equal to 1.0's. Build the
+hand-off files with ``make handoff REPAIR=1``, into ``build/repair/handoff``,
+with the spare tables of both levels as for release 1.3. The top has 55
+spare clusters (715 cells, 110 flops, 14.88 um reach, 1.21% of the
+standard-cell area, ``runs/pictures/ina_engine_repair_spares.png``).
+
+The means of both clocks' arrivals at the top are within 5 ps of 1.0's
+(``pipe_clk`` 4.7 ps later at SS and 4.4 ps at FF, ``fabric_clk`` 3.3 ps and
+1.5 ps), and 560 of the 588 ``fabric_clk`` port registers are within 5 ps at
+SS, the rest up to 5.8 ps. The spine's ``pipe_clk`` port registers (the header
+inputs and the disposition outputs) are up to 14.4 ps later at SS and 11.3 ps
+at FF, and the partitions' clock pins up to 6.7 ps at SS (``make check-clocks
+REPAIR=1``, run repair-route-1). A chip tree balanced to 1.0 sees those
+registers that much late, and the row stays open.
+
+The timing models of release 1.4 were compared with 1.0's on every port arc
+(``make compare-liberty-grades REPAIR=1``, table in
+``build/repair/liberty_grades/table.txt``). The clock-tree path is 0.1 to
+3.1 ps longer on average at SS. Clock to output is 9.9 to 12.8 ps longer on
+average at SS, by up to 416 ps at ``out_slice[1416]`` at the table's largest
+load, where the top drives that port through a smaller buffer than 1.0's.
+Setup at the inputs is 3.2 to 4.2 ps longer and hold 2.1 to 3.5 ps shorter
+on average at SS. Every functional port meets its budget in the level's own
+sign-off, and the top's models are within 4.73 ps of flat timing on 372 of
+372 sampled arcs (``make check-liberty REPAIR=1``).
+
 What is open
 ------------
 
