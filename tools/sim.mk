@@ -33,3 +33,5 @@ REPAIR_BENCH_SIM = $(POPPY) sim -f $(1) -v $(SIM_CELL_MODELS) --top ina_engine_t
 	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
 REPAIR_CAPTURE_SIM = $(POPPY) sim -f $(1) -v $(SIM_CELL_MODELS) --top ina_read_capture_tb \
 	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
+REPAIR_NETLIST_SIM = $(POPPY) sim -f $(1) --top $(2) \
+	--timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(SIM_SEED)
