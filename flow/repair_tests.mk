@@ -76,3 +76,36 @@ repair-faults: $(REPAIR_FAULTS)/lists.done
 	@if [ -s $(REPAIR_FAULTS)/wrong.txt ]; then \
 		echo "repair-faults: FAIL, $$(wc -l < $(REPAIR_FAULTS)/wrong.txt) runs did not give their required verdict"; exit 1; fi
 	@echo "repair-faults: PASS, every test passes on the repaired RTL and fails on release 1.3's function"
+
+# The same tests on the routed netlists of the repaired top and of release 1.3's top
+# The target reads the layouts as they stand and builds none, so that it can run beside the
+# flows. Release 1.3's netlist returns the toggle itself, which the capture check names apart.
+REPAIR_FAULTS_NETLIST_1_3 ?= build/spare
+REPAIR_NETLIST_TESTS := reset_config reset_ready status_running
+
+define repair_netlist_lists
+	@mkdir -p $(REPAIR_FAULTS)/netlist_$(1)
+	@{ echo '+incdir+$(REPAIR_COPY)/rtl'; printf '%s\n' $(REPAIR_FAULTS)/cells.v model/fakeregfile_128x64.v $(2)/ina_lane/6_final.v \
+		$(2)/ina_engine/6_final.v $(REPAIR_COPY)/model/ina_ref.sv $(addprefix $(REPAIR_COPY)/tb/,ina_scoreboard.sv ina_stimulus.sv ina_engine_tb.sv); } \
+		> $(REPAIR_FAULTS)/netlist_$(1)/bench.f
+	@{ echo '+define+INA_NETLIST'; $(if $(3),echo '+define+$(3)';) printf '%s\n' $(REPAIR_FAULTS)/cells.v model/fakeregfile_128x64.v \
+		$(2)/ina_lane/6_final.v $(2)/ina_engine/6_final.v tests/read_capture_tb.sv; } > $(REPAIR_FAULTS)/netlist_$(1)/capture.f
+endef
+
+.PHONY: repair-faults-netlist
+repair-faults-netlist:
+	@for file in $(ENGINE)/6_final.v $(LANE)/6_final.v $(REPAIR_FAULTS_NETLIST_1_3)/ina_engine/6_final.v \
+		$(REPAIR_FAULTS_NETLIST_1_3)/ina_lane/6_final.v $(REPAIR_COPY)/tb/ina_engine_tb.sv; do \
+		test -s $$file || { echo "repair-faults-netlist: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(REPAIR_FAULTS)
+	@python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_scan; check_scan.write_cell_models(sys.argv[1], sys.argv[2])' \
+		$(PLATFORM_DIR)/verilog/stdcell $(REPAIR_FAULTS)/cells.v
+	$(call repair_netlist_lists,repaired,$(BUILD))
+	$(call repair_netlist_lists,release_1.3,$(REPAIR_FAULTS_NETLIST_1_3),INA_RETURNS_CLEAR_TOGGLE)
+	@rm -f $(REPAIR_FAULTS)/wrong.txt
+	$(foreach test,$(REPAIR_NETLIST_TESTS),$(call repair_fault_run,$(test),netlist_repaired,the repaired routed netlist,PASS,^BENCH PASS,$(REPAIR_FAULT_REASON_$(test)),$(REPAIR_FAULT_SUMMARY_$(test)),$(call REPAIR_NETLIST_SIM,$(REPAIR_FAULTS)/netlist_repaired/bench.f,ina_engine_tb) +test=$(test) $(REPAIR_FAULT_ARGS_$(test)))$(call repair_fault_run,$(test),netlist_release_1.3,release 1.3's routed netlist,FAIL,^BENCH PASS,$(REPAIR_FAULT_REASON_$(test)),$(REPAIR_FAULT_SUMMARY_$(test)),$(call REPAIR_NETLIST_SIM,$(REPAIR_FAULTS)/netlist_release_1.3/bench.f,ina_engine_tb) +test=$(test) $(REPAIR_FAULT_ARGS_$(test))))
+	$(foreach variant,read_capture clear_capture,$(call repair_fault_run,$(variant),netlist_repaired,the repaired routed netlist,PASS,^read capture: PASS,read capture: FAIL$$,changes inside a window,$(call REPAIR_NETLIST_SIM,$(REPAIR_FAULTS)/netlist_repaired/capture.f,ina_read_capture_tb) $(if $(filter clear_capture,$(variant)),+clear_counters))$(call repair_fault_run,$(variant),netlist_release_1.3,release 1.3's routed netlist,FAIL,^read capture: PASS,read capture: FAIL$$,changes inside a window,$(call REPAIR_NETLIST_SIM,$(REPAIR_FAULTS)/netlist_release_1.3/capture.f,ina_read_capture_tb) $(if $(filter clear_capture,$(variant)),+clear_counters)))
+	@if [ -s $(REPAIR_FAULTS)/wrong.txt ]; then \
+		echo "repair-faults-netlist: FAIL, $$(wc -l < $(REPAIR_FAULTS)/wrong.txt) runs did not give their required verdict"; exit 1; fi
+	@echo "repair-faults-netlist: PASS, every test passes on the repaired routed netlist and fails on release 1.3's"

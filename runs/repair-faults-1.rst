@@ -25,6 +25,29 @@ required verdict:
    repair-faults: clear_capture on release 1.3's function: FAIL as required, 1.6 s (320 captures timed, 125 changes inside a window)
    repair-faults: PASS, every test passes on the repaired RTL and fails on release 1.3's function
 
+
+``make repair-faults-netlist REPAIR=1`` runs the three bench tests and the two
+capture sweeps on the routed netlists of release 1.4's top (repair-route-1,
+with its partition) and of release 1.3's top (``build/spare``), with the
+kit's cell models. The capture check then watches the pipe side's result
+registers and the register side's request, synchronizer and operation
+registers by their instance names, and first checks that its probes read
+the entry of a READ without a reset. All 10 runs gave their required verdict:
+
+.. code-block:: text
+
+   repair-faults: reset_config on the repaired routed netlist: PASS as required, 8.7 s (0 of 44 pipe resets let the engine run before its masks were back)
+   repair-faults: reset_config on release 1.3's routed netlist: FAIL as required, 8.4 s (29 of 44 pipe resets let the engine run before its masks were back)
+   repair-faults: reset_ready on the repaired routed netlist: PASS as required, 5.3 s (in_hdr_ready was high at the first edge in reset after 0 of 16 resets)
+   repair-faults: reset_ready on release 1.3's routed netlist: FAIL as required, 3.0 s (in_hdr_ready was high at the first edge in reset after 16 of 16 resets)
+   repair-faults: status_running on the repaired routed netlist: PASS as required, 3.0 s (64 of 64 trials judged with in_hdr_ready low throughout, 0 with it rising; 0 reads in 0 trials showed RUNNING)
+   repair-faults: status_running on release 1.3's routed netlist: FAIL as required, 2.8 s (64 of 64 trials judged with in_hdr_ready low throughout, 0 with it rising; 75 reads in 8 trials showed RUNNING)
+   repair-faults: read_capture on the repaired routed netlist: PASS as required, 11.3 s (322 captures timed, 0 changes inside a window)
+   repair-faults: read_capture on release 1.3's routed netlist: FAIL as required, 12.4 s (322 captures timed, 137 changes inside a window)
+   repair-faults: clear_capture on the repaired routed netlist: PASS as required, 11.2 s (322 captures timed, 0 changes inside a window)
+   repair-faults: clear_capture on release 1.3's routed netlist: FAIL as required, 12.2 s (322 captures timed, 133 changes inside a window)
+   repair-faults-netlist: PASS, every test passes on the repaired routed netlist and fails on release 1.3's
+
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
@@ -56,6 +79,9 @@ required verdict:
      - At each capture by the register side, the returned entry (or toggle)
        steady from 2.0 ns before the edge (the crossing's maximum delay) to
        0.65 ns after it (the clock tree's insertion limit)
+
+``reset_config`` and ``reset_ready`` also run on the routed netlist in the
+sign-off command's gate-level bench (gatesim, 24 of 24 in repair-signoff-1).
 
 On 1.3, ``in_hdr_ready`` rose 12 cycles after the release of a reset that
 met a ``CTRL`` in flight, with all 16 masks missing; the repaired RTL takes

@@ -243,6 +243,10 @@ group_repair_checks() {
     step targets-repair make check-targets REPAIR=1
     step scan-repair make check-scan REPAIR=1
 
+    # Each fault's test on the routed netlists of 1.4 and 1.3
+    after spare top-flow-spare
+    step repair-faults-netlist make repair-faults-netlist REPAIR=1 THREADS="$THREADS"
+
     # The floorplan check on a damaged copy of the repaired routed top
     step floorplan-selftest make check-floorplan-selftest REPAIR=1 FLOORPLAN_SELFTEST_DEF=build/repair/ina_engine/6_final.def
 

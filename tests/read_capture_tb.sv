@@ -32,7 +32,13 @@ module ina_read_capture_tb;
   wire         in_hdr_ready;
   wire         out_disp_valid;
   wire  [1:0]  out_disp;
-  wire  [255:0] out_slice;
+`ifdef INA_NETLIST
+  localparam int SLICE_BITS = 4096;
+`else
+  localparam int SLICE_BITS = 256;
+`endif
+
+  wire  [SLICE_BITS-1:0] out_slice;
   wire  [20:0] scan_out;
   wire         ahb_hready;
 
@@ -40,14 +46,19 @@ module ina_read_capture_tb;
   // it is unknown in four states, so the bus reads it as ready then
   assign ahb_hready = (ahb_hreadyout !== 1'b0);
 
-  ina_engine #(
+  // The RTL with one fold lane, or the routed netlist, which has sixteen
+  ina_engine
+`ifndef INA_NETLIST
+  #(
     .FOLD_LANES (1)
-  ) dut (
+  )
+`endif
+  dut (
     .pipe_clk       (pipe_clk),
     .pipe_rst_n     (pipe_rst_n),
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_rst_n),
-    .in_slice       (256'd0),
+    .in_slice       ({SLICE_BITS{1'b0}}),
     .in_hdr         (24'd0),
     .in_hdr_valid   (1'b0),
     .in_hdr_ready   (in_hdr_ready),
@@ -69,6 +80,70 @@ module ina_read_capture_tb;
     .scan_in        (21'd0),
     .scan_out       (scan_out)
   );
+
+  // Signals inside the design: the RTL's, or in the routed netlist the registers behind them,
+  // whose scan flops give only the inverted output
+`ifdef INA_NETLIST
+  wire        probe_cmd_ack = ~dut.\u_spine.u_cmd_receive.cmd_ack$_DFFE_PP_ .QN;
+  wire [7:0]  probe_counter = {
+      ~dut.\u_spine.u_cmd_receive.cmd_counter[7]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_counter[6]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_counter[5]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_counter[4]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_counter[3]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_counter[2]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_counter[1]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_counter[0]$_DFFE_PP_ .QN
+  };
+  wire [31:0] probe_bitmap = {
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[31]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[30]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[29]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[28]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[27]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[26]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[25]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[24]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[23]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[22]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[21]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[20]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[19]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[18]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[17]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[16]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[15]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[14]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[13]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[12]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[11]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[10]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[9]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[8]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[7]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[6]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[5]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[4]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[3]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[2]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[1]$_DFFE_PP_ .QN,
+      ~dut.\u_spine.u_cmd_receive.cmd_bitmap[0]$_DFFE_PP_ .QN
+  };
+`ifdef INA_RETURNS_CLEAR_TOGGLE
+  wire        probe_toggle = ~dut.\u_spine.u_cmd_receive.clear_toggle$_DFFE_PP_ .QN;
+`else
+  wire        probe_toggle = ~dut.\u_spine.u_cmd_receive.cmd_toggle$_DFFE_PP_ .QN;
+`endif
+  wire        probe_done = ~dut.\u_spine.u_regs.u_cmd_send.cmd_req$_DFFE_PP_ .QN & ~dut.\u_spine.u_regs.u_cmd_send.u_ack_sync.stage2$_DFF_P_ .QN;
+  wire [1:0]  probe_op = {~dut.\u_spine.u_regs.u_cmd_send.cmd_op[1]$_DFFE_PP_ .QN, ~dut.\u_spine.u_regs.u_cmd_send.cmd_op[0]$_DFFE_PP_ .QN};
+`else
+  wire        probe_cmd_ack = dut.u_spine.u_cmd_receive.cmd_ack;
+  wire [7:0]  probe_counter = dut.u_spine.u_regs.u_cmd_send.cmd_counter;
+  wire [31:0] probe_bitmap = dut.u_spine.u_regs.u_cmd_send.cmd_bitmap;
+  wire        probe_toggle = dut.u_spine.u_regs.u_cmd_send.clear_toggle;
+  wire        probe_done = dut.u_spine.u_regs.u_cmd_send.done;
+  wire [1:0]  probe_op = dut.u_spine.u_regs.u_cmd_send.cmd_op;
+`endif
 
   // Clocks, the pipe's phase stretched a little before each trial
   real pipe_stretch = 0.0;
@@ -105,7 +180,7 @@ module ina_read_capture_tb;
     $display("read capture: %s: %s, FAIL", trial_text, text);
   endfunction
 
-  always @(dut.u_spine.u_regs.u_cmd_send.cmd_bitmap or dut.u_spine.u_regs.u_cmd_send.cmd_counter) begin
+  always @(probe_bitmap or probe_counter) begin
     result_change_ns = $realtime;
     if (result_change_ns - read_capture_ns < closest_after_ns)
       closest_after_ns = result_change_ns - read_capture_ns;
@@ -114,7 +189,7 @@ module ina_read_capture_tb;
                           result_change_ns - read_capture_ns, HELD_NS));
   end
 
-  always @(dut.u_spine.u_regs.u_cmd_send.clear_toggle) begin
+  always @(probe_toggle) begin
     toggle_change_ns = $realtime;
     if (toggle_change_ns - clear_capture_ns < HELD_NS)
       violation($sformatf("clear_toggle changed %0.3f ns after the capture edge, window %0.2f ns",
@@ -122,16 +197,16 @@ module ina_read_capture_tb;
   end
 
   always @(posedge fabric_clk) begin
-    if (dut.u_spine.u_regs.u_cmd_send.done) begin
+    if (probe_done) begin
       captures++;
-      if (dut.u_spine.u_regs.u_cmd_send.cmd_op == 2'd0) begin
+      if (probe_op == 2'd0) begin
         read_capture_ns = $realtime;
         if (read_capture_ns - result_change_ns < closest_before_ns)
           closest_before_ns = read_capture_ns - result_change_ns;
         if (read_capture_ns - result_change_ns < SETTLED_NS)
           violation($sformatf("READ captured %0.3f ns after cmd_bitmap or cmd_counter changed, window %0.2f ns",
                               read_capture_ns - result_change_ns, SETTLED_NS));
-      end else if (dut.u_spine.u_regs.u_cmd_send.cmd_op == 2'd3) begin
+      end else if (probe_op == 2'd3) begin
         clear_capture_ns = $realtime;
         if (clear_capture_ns - toggle_change_ns < SETTLED_NS)
           violation($sformatf("CLEAR_COUNTERS captured %0.3f ns after clear_toggle changed, window %0.2f ns",
@@ -176,18 +251,26 @@ module ina_read_capture_tb;
 
   // Write a slot command and wait until CMD_BUSY falls
   task automatic command(input bit [31:0] value);
-    bit error;
-    int edges;
+    bit        error;
+    bit        busy;
+    bit [31:0] status;
+    int        edges;
     bus_write(12'h008, value, error);
     if (error)
       $fatal(1, "read capture: SLOT_CMD write %08h answered ERROR", value);
+    // CMD_BUSY is read from STATUS where the netlist has no name for it
     edges = 0;
-    @(posedge fabric_clk);
-    while (dut.u_spine.u_regs.cmd_busy) begin
+    do begin
+`ifdef INA_NETLIST
+      bus_read(12'h004, status);
+      busy = status[3];
+`else
+      @(posedge fabric_clk);
+      busy = dut.u_spine.u_regs.cmd_busy;
+`endif
       if (++edges > 200)
         $fatal(1, "read capture: CMD_BUSY stayed set after SLOT_CMD %08h", value);
-      @(posedge fabric_clk);
-    end
+    end while (busy);
   endtask
 
   // A command, and a pipe reset of 200 ps at a delay after the pipe raises cmd_ack
@@ -195,7 +278,7 @@ module ina_read_capture_tb;
     fork
       command(value);
       begin
-        @(posedge dut.u_spine.u_cmd_receive.cmd_ack);
+        @(posedge probe_cmd_ack);
         #(delay_ns);
         phase_ns = $realtime - fabric_rise_ns;
         pipe_rst_n = 1'b0;
@@ -250,6 +333,18 @@ module ina_read_capture_tb;
              DELAYS * STRETCHES, 1.4, 1.4 + 0.1 * (DELAYS - 1), STRETCHES);
     $display("read capture: the result must be steady from %0.2f ns before each capture edge to %0.2f ns after it",
              SETTLED_NS, HELD_NS);
+
+    // Check the probes on a READ without a reset: the returned entry must be the one written
+    begin
+      bit [31:0] value;
+      command(32'h0001_A505);
+      command(32'h0000_0005);
+      bus_read(12'h010, value);
+      if (probe_counter !== 8'hA5 || value !== 32'h0000_00A5)
+        $fatal(1, "read capture: FAIL, READ of slot 5 returned %02h with the probed counter %02h, not a5",
+               value, probe_counter);
+      $display("read capture: probes read the returned entry, counter %02h", probe_counter);
+    end
 
     sweep($test$plusargs("clear_counters"));
 
