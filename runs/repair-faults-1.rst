@@ -11,20 +11,19 @@ required verdict:
 
 .. code-block:: text
 
-   repair-faults: reset_config on the repaired RTL: PASS as required, 1.5 s (0 of 44 pipe resets let the engine run before its masks were back)
-   repair-faults: reset_config on release 1.3's function: FAIL as required, 1.3 s (29 of 44 pipe resets let the engine run before its masks were back)
-   repair-faults: reset_ready on the repaired RTL: PASS as required, 0.5 s (in_hdr_ready was high at the first edge in reset after 0 of 16 resets)
-   repair-faults: reset_ready on release 1.3's function: FAIL as required, 0.7 s (in_hdr_ready was high at the first edge in reset after 16 of 16 resets)
+   repair-faults: reset_config on the repaired RTL: PASS as required, 1.7 s (0 of 44 pipe resets let the engine run before its masks were back)
+   repair-faults: reset_config on release 1.3's function: FAIL as required, 1.7 s (29 of 44 pipe resets let the engine run before its masks were back)
+   repair-faults: reset_ready on the repaired RTL: PASS as required, 0.7 s (in_hdr_ready was high at the first edge in reset after 0 of 16 resets)
+   repair-faults: reset_ready on release 1.3's function: FAIL as required, 0.5 s (in_hdr_ready was high at the first edge in reset after 16 of 16 resets)
    repair-faults: status_running on the repaired RTL: PASS as required, 0.7 s (64 of 64 trials judged with in_hdr_ready low throughout, 0 with it rising; 0 reads in 0 trials showed RUNNING)
-   repair-faults: status_running on release 1.3's function: FAIL as required, 0.7 s (64 of 64 trials judged with in_hdr_ready low throughout, 0 with it rising; 75 reads in 8 trials showed RUNNING)
-   repair-faults: reset_config with 8 fold lanes on the repaired RTL: PASS as required, 1.6 s (0 of 44 pipe resets let the engine run before its masks were back)
-   repair-faults: reset_config with 8 fold lanes on release 1.3's function: FAIL as required, 1.5 s (29 of 44 pipe resets let the engine run before its masks were back)
-   repair-faults: read_capture on the repaired RTL: PASS as required, 1.9 s (320 captures timed, 0 changes inside a window)
-   repair-faults: read_capture on release 1.3's function: FAIL as required, 2.1 s (320 captures timed, 138 changes inside a window)
-   repair-faults: clear_capture on the repaired RTL: PASS as required, 1.9 s (320 captures timed, 0 changes inside a window)
-   repair-faults: clear_capture on release 1.3's function: FAIL as required, 1.6 s (320 captures timed, 125 changes inside a window)
+   repair-faults: status_running on release 1.3's function: FAIL as required, 0.4 s (64 of 64 trials judged with in_hdr_ready low throughout, 0 with it rising; 75 reads in 8 trials showed RUNNING)
+   repair-faults: reset_config with 8 fold lanes on the repaired RTL: PASS as required, 1.4 s (0 of 44 pipe resets let the engine run before its masks were back)
+   repair-faults: reset_config with 8 fold lanes on release 1.3's function: FAIL as required, 1.4 s (29 of 44 pipe resets let the engine run before its masks were back)
+   repair-faults: read_capture on the repaired RTL: PASS as required, 2.3 s (322 captures timed, 0 changes inside a window)
+   repair-faults: read_capture on release 1.3's function: FAIL as required, 1.6 s (322 captures timed, 136 changes inside a window)
+   repair-faults: clear_capture on the repaired RTL: PASS as required, 1.8 s (322 captures timed, 0 changes inside a window)
+   repair-faults: clear_capture on release 1.3's function: FAIL as required, 2.0 s (322 captures timed, 124 changes inside a window)
    repair-faults: PASS, every test passes on the repaired RTL and fails on release 1.3's function
-
 
 ``make repair-faults-netlist REPAIR=1`` runs the three bench tests and the two
 capture sweeps on the routed netlists of release 1.4's top (repair-route-1,
