@@ -51,3 +51,4 @@ audit-retry-1,2026-12-23,ina_engine,sign-off,,,,,,,"clocks, sdc, constrained and
 repair-route-1,2026-12-24,ina_engine,ECO,14.1,0.0,5.3,0,0,7926.0,"release 1.4's top from synthesis of the repaired RTL with 1.3's settings; partition equal to 1.3's sums; flat 64 of 64; the arrival match's first run overlapped the H-tree root with a neighbour (fixed cell not legalized), fixed in match_arrivals.tcl; drop-in clock rule open (115 of 122 spine pipe_clk port registers up to +14.4 ps at SS)"
 repair-faults-1,2026-12-24,ina_engine,function,,,,,,,"make repair-faults REPAIR=1: 12 of 12 runs with their required verdict, each fault's test failing on 1.3's function and passing on the repaired RTL"
 repair-signoff-1,2026-12-24,ina_engine,sign-off,6.7,,5.9,,0,7926.0,"ina_lane_repair whole with --record: SIGNOFF PASS, 28 passed; ina_engine_repair --record on every check but the four audit checks: 26 passed, frozen, equiv, rtl, levels and goals among them, 433.3 mW, drop 1.42%"
+release-1.4,2026-12-24,ina_engine,sign-off,6.7,,5.9,,0,7926.0,"make signoff REPAIR=1 SIGNOFF_ARGS=--release from a clean clone of 0e513ca: 24 of 24 steps, about 108 min; layouts equal to repair-route-1 and the partition to 1.3's; ina_lane_repair SIGNOFF PASS; ina_engine_repair FAIL on the four audit checks alone (27 passed; audit 2,640 and 2,920 of 8,357 ports); handoff REPAIR=1 20 files"
