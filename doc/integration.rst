@@ -742,8 +742,8 @@ changes, each stated in the interface specification: ``in_hdr_ready`` falls
 as ``pipe_rst_n`` is asserted; after a pipe reset the engine takes passes
 again only once every job mask is back, about 350 ``pipe_clk`` cycles after
 the reset ends; RUNNING is never read as 1 while ``in_hdr_ready`` is low; and
-a slot command that waits for a reset executes 16 ``pipe_clk`` cycles after
-it. Releases 1.0 to 1.3 lack all four.
+a slot command waits for the 16 ``pipe_clk`` cycles after a pipe reset
+(interface, Slot commands). Releases 1.0 to 1.3 lack all four.
 
 The partition is release 1.3's, byte for byte (``make check-release-sums
 REPAIR=1``), and the top is built again from synthesis in 1.0's outline:

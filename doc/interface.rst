@@ -32,7 +32,8 @@ clocks are asynchronous.
    * - ``pipe_clk``
      - in
      - 1
-     - Pipe clock, 1.5625 GHz (0.640 ns)
+     - Pipe clock, 1.5625 GHz (0.640 ns). The crossings also hold at any
+       slower frequency
    * - ``pipe_rst_n``
      - in
      - 1
@@ -40,7 +41,8 @@ clocks are asynchronous.
    * - ``fabric_clk``
      - in
      - 1
-     - Register clock, 500 MHz (2.0 ns)
+     - Register clock, 500 MHz (2.0 ns). The crossings also hold at any
+       frequency down to 350 MHz (2.857 ns)
    * - ``fabric_rst_n``
      - in
      - 1
@@ -398,8 +400,9 @@ A write to ``SLOT_CMD`` starts a command in the pipe domain.
 domain and the result has returned, about six ``fabric_clk`` cycles. A write to
 ``SLOT_CMD`` while ``CMD_BUSY`` is set gets an ERROR response and is ignored.
 Commands execute whether the engine is enabled or not. A command that is
-pending while the pipe domain is in reset executes 16 ``pipe_clk`` cycles after
-that reset has ended.
+pending while the pipe domain is in reset, or is written in the 16
+``pipe_clk`` cycles after that reset has ended, executes once those 16 cycles
+have passed.
 
 Counters
 ~~~~~~~~
@@ -407,7 +410,9 @@ Counters
 The four counters count the passes given each disposition, modulo 2^32. They
 count in the pipe domain, which sends a copy to the registers about every
 six ``fabric_clk`` cycles. At the nominal clocks a read returns a copy at most
-nine ``fabric_clk`` cycles old. A pipe reset clears them.
+nine ``fabric_clk`` cycles old, except during a pipe reset until the first copy
+after it arrives (the registers keep the last copy until then), and after a
+fabric reset until CMD_BUSY has fallen. A pipe reset clears the counters.
 
 Counter clear (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +465,9 @@ At the nominal clocks (``fabric_clk`` 2 ns, ``pipe_clk`` 640 ps) a copy is
 taken about every six ``fabric_clk`` cycles, and CMD_BUSY stays set for at
 most 11 ``fabric_clk`` cycles after the edge that completes a CLEAR_COUNTERS
 write, counting the edges at which a ``STATUS`` read would take it high. The
-other operations take at most 7 by the same count.
+other operations take at most 7 by the same count. For a command that waits
+for the 16 ``pipe_clk`` cycles after a pipe reset (section `Slot commands`_),
+the count starts at the first ``fabric_clk`` edge after those 16 cycles.
 
 The resets act on the operation as follows.
 
@@ -489,8 +496,6 @@ The resets act on the operation as follows.
 
 The first transfer after a reset ends is served as in section `Resets`_. After
 a fabric reset a counter read returns zero or a copy loaded after the reset.
-After a pipe reset alone the registers keep the last copy until the first
-copy after the reset arrives.
 
 Enabling and disabling
 ~~~~~~~~~~~~~~~~~~~~~~

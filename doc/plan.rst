@@ -469,12 +469,12 @@ crossing is a handshake whose data is held while its request synchronizes.
 Scan
 ----
 
-Every flip-flop but the four reset synchronizer flops is a scan flop. Synthesis
-bars the flops that have no scan twin with the same output, and the layout
-flow swaps each remaining flop for its scan twin after the floorplan (5,048 in
-a partition, 7,301 in the top), with the scan input tied to D until the chains
-are stitched. The chains are planned as below and are stitched by location
-after the first global placement.
+Every flip-flop but the four reset synchronizer flops and the ``in_hdr_ready``
+register is a scan flop. Synthesis bars the flops that have no scan twin with
+the same output, and the layout flow swaps each remaining flop for its scan
+twin after the floorplan (5,048 in a partition, 7,301 in the top), with the
+scan input tied to D until the chains are stitched. The chains are planned as
+below and are stitched by location after the first global placement.
 
 .. list-table::
    :header-rows: 1
